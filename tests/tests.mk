@@ -1,8 +1,9 @@
 TESTS_BUILD := $(BUILD)/tests
-SCAN_DB ?= $(BUILD)/monrovia_tile/4_place.odb
+SCAN_DB ?= $(BUILD)/monrovia_tile/6_final.odb
+SCAN_TOP_DB ?= $(BUILD)/monrovia/6_final.odb
 SCAN_WAIT ?= 0
 
-.PHONY: fourstate fourstate-bad scan-shift-tile scan-shift-bad
+.PHONY: fourstate fourstate-bad scan-shift-tile scan-shift-bad scan-shift-top scan-shift-top-bad
 
 fourstate:
 	tests/fourstate/run.sh rtl $(TESTS_BUILD)/fourstate
@@ -23,7 +24,7 @@ fourstate-bad:
 	grep -qE "^FAIL status_read .* bits 5:0 [01]{4}x[01]$$" $(TESTS_BUILD)/fourstate_bad/console.log
 	@echo "fourstate failed on an unknown SNAP_VALID, as it must"
 
-# SCAN_WAIT=1800 waits for a tile run that is still placing
+# SCAN_WAIT=1800 waits for a tile run that is still routing
 scan-shift-tile:
 	tests/scan/run_scan.py --db $(SCAN_DB) --wait $(SCAN_WAIT) --work $(TESTS_BUILD)/scan
 
@@ -43,3 +44,30 @@ scan-shift-bad:
 	grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $(TESTS_BUILD)/scan_bad/console.log
 	grep -qE "^FAIL chain[0-9]+ " $(TESTS_BUILD)/scan_bad/console.log
 	@echo "scan shift failed on the exchanged chains, as it must"
+
+# the top's own chains with tiles and SRAMs as black boxes, then the tile chains through
+# the netlist of SCAN_DB
+scan-shift-top:
+	tests/scan/run_scan.py --level top --db $(SCAN_TOP_DB) --tile-db $(SCAN_DB) --wait $(SCAN_WAIT) \
+	  --work $(TESTS_BUILD)/scan_top
+
+# an hclk flop and a clk flop that exchange scan inputs must break chain 34 and a clk chain
+scan-shift-top-bad:
+	rm -rf $(TESTS_BUILD)/scan_top_bad
+	mkdir -p $(TESTS_BUILD)/scan_top_bad
+	env SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$(TESTS_BUILD)/scan_top_bad/placed.v \
+	  SCAN_STUBS=$(TESTS_BUILD)/scan_top_bad/stubs \
+	  openroad -no_init -no_splash -threads 1 -exit tests/scan/write_netlist.tcl
+	tests/cases/scan_swap_si.py --first 'ahb_slave\.' --second 'counters\.' \
+	  $(TESTS_BUILD)/scan_top_bad/placed.v $(TESTS_BUILD)/scan_top_bad/swapped.v
+	if tests/scan/run_scan.py --level top --netlist $(TESTS_BUILD)/scan_top_bad/swapped.v \
+	  --stubs $(TESTS_BUILD)/scan_top_bad/stubs --blackbox-only --work $(TESTS_BUILD)/scan_top_bad \
+	  > $(TESTS_BUILD)/scan_top_bad/console.log; then \
+	  cat $(TESTS_BUILD)/scan_top_bad/console.log; \
+	  echo "top scan shift passed with two scan inputs exchanged"; exit 1; \
+	fi
+	cat $(TESTS_BUILD)/scan_top_bad/console.log
+	grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $(TESTS_BUILD)/scan_top_bad/console.log
+	grep -qE "^FAIL chain34 " $(TESTS_BUILD)/scan_top_bad/console.log
+	grep -qE "^FAIL chain3[23] " $(TESTS_BUILD)/scan_top_bad/console.log
+	@echo "top scan shift failed on the exchanged chains, as it must"
