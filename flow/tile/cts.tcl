@@ -15,7 +15,9 @@ set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getI
 if {![string match BUF* [[$port_buffer getMaster] getName]]} {
   error "scan_en has no port buffer"
 }
-$port_buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_$tag]
+# An x16 by the pin drives the branch buffers spread over the whole tile: with an x6 their
+# input slew was 0.344 ns at SS against the limit of 0.32 (run tile-r1).
+$port_buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_$tag]
 foreach iterm [$port_buffer getITerms] {
   if {[$iterm isOutputSignal]} {
     set enable [$iterm getNet]
@@ -73,7 +75,7 @@ proc centre {items} {
 proc enable_buffer {name location input} {
   global block db tag
   set inst [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_$tag] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   $inst setLocation {*}$location
@@ -120,10 +122,12 @@ tile_figures "cts: before repair"
 
 # setup in functional use, then hold with the scan enable free, so that the shift paths
 # from each QN to the next SI are repaired too
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# The margins cover what routing took back in run tile-r1: 2 ps of output setup and 3 ps
+# of hold at FF on the shift paths, with flat timing about 5 ps worse again.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # legal placement

@@ -6,7 +6,13 @@ tile_open_corners $tile_build/4_cts.odb constraints/monrovia_tile_func.sdc 1
 set block [ord::get_db_block]
 
 # global route
-set_global_routing_layer_adjustment $tile_signal_layers 0.25
+# Run tile-r1 used M2 to 45% and M5 to 8% with 0.25 on every layer, and its detailed route
+# took 95 minutes from 11,169 violations after the first pass. More held back on the low
+# layers sends the longer nets up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M6 0.25
 pin_access
 global_route -verbose -congestion_iterations 50 \
   -congestion_report_file $tile_build/5_1_grt.congestion.rpt
