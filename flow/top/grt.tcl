@@ -25,10 +25,11 @@ set_global_routing_region_adjustment \
     [list 0 [expr {double($tile_top) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
     -layer M2 -adjustment 0.90
 
+# Resistance-aware layer assignment keeps long nets off the resistive low layers where it can.
 # Each round of rip-up takes minutes at this size. What overflows after three rounds is the
 # south routes at the centre, which lack the tracks for the links that the tile's pins send
 # there, and more rounds only move it; a report every third round shows the trend.
-global_route -allow_congestion -verbose -congestion_iterations $::env(TOP_GRT_ITERATIONS) \
+global_route -allow_congestion -verbose -resistance_aware -congestion_iterations $::env(TOP_GRT_ITERATIONS) \
     -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].congestion.rpt -congestion_report_iter_step 3
 
 estimate_parasitics -global_routing

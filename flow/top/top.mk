@@ -1,6 +1,6 @@
 TOP_BUILD ?= build/monrovia
 TILE_VIEWS ?= build/monrovia_tile
-TOP_NORTH_BAND ?= 52
+TOP_NORTH_BAND ?= 64
 TOP_STRIP_Y ?= 8
 TOP_STRIP_HEIGHT ?= 8.64
 # A BUFx8 driving M4 or M6 at SS is fastest with 130 to 180 um between repeaters.
@@ -81,3 +81,35 @@ top-check-floorplan: top-place
 
 ci-top-early: top-check-floorplan
 	signoff run signoff/monrovia.toml --early $(TOP_BUILD)/4_place.odb
+
+# back end: clock tree, global and detailed route, fill and extraction, GDS
+TOP_LATE_TCL := flow/common/asap7.tcl flow/common/checks.tcl flow/top/corners.tcl
+TOP_TILE_VIEWS := $(TOP_TILE) $(TILE_VIEWS)/monrovia_tile_FF.lib
+TOP_TILE_GDS ?= $(TILE_VIEWS)/$(TILE_FINAL).gds
+TOP_ROUTER = $(subst TOP_THREADS=4,TOP_THREADS=8,$(TOP_ENV)) STAGE_INPUT=$(TOP_BUILD)/$(1) STAGE_OUTPUT=$(TOP_BUILD)/$(2) \
+  openroad -no_init -no_splash -threads 8 -exit -log $(TOP_BUILD)/$(basename $(2)).log flow/top/$(3)
+
+.PHONY: top-cts top-groute top-route top-finish
+
+top-cts: top-place
+	$(TOP_STAMPED) $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_place.odb $(TOP_TILE_VIEWS) flow/top/cts.tcl \
+	  $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(call TOP_STAGE,4_place.odb,4_cts.odb,cts.tcl)
+
+top-groute: top-cts
+	$(TOP_STAMPED) $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) flow/top/global_route.tcl \
+	  $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(call TOP_ROUTER,4_cts.odb,5_1_grt.odb,global_route.tcl)
+
+top-route: top-groute
+	$(TOP_STAMPED) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.guide \
+	  $(TOP_TILE_VIEWS) flow/top/route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(call TOP_ROUTER,5_1_grt.odb,5_2_route.odb,route.tcl)
+
+top-finish: top-route
+	$(TOP_STAMPED) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_2_route.odb $(TOP_TILE_VIEWS) flow/top/finish.tcl \
+	  $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(call TOP_STAGE,5_2_route.odb,6_final.odb,finish.tcl)
+	$(TOP_STAMPED) $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
+	  flow/top/gds.sh -- \
+	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 6_final $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
