@@ -14,6 +14,8 @@ all: views
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include tests/tests.mk
+-include flow/levels/levels.mk
+-include flow/power/power.mk
 
 # checks of every landing: three groups side by side, four threads each
 ci:
@@ -28,8 +30,9 @@ ci-tests: fourstate fourstate-bad
 lock:
 	$(SIGNOFF) lock
 
+# the top's coverage run reads every RTL file, the tile's included
 bench:
-	$(SIGNOFF) run signoff/monrovia.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-monrovia
+	$(SIGNOFF) run signoff/monrovia.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-monrovia
 	$(SIGNOFF) run signoff/monrovia_tile.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-monrovia_tile
 
 mutants:

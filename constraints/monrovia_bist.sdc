@@ -45,8 +45,10 @@ set_output_delay {*}$core -min 0 $request_outputs
 # The wake flops sample req_valid, which arrives 380 ps after the mean register clock of the
 # tiles. Until the tree is built they are timed as clocked with the tile registers' own
 # insertion (280 ps), which the tree must then give them.
-set wake_flops [get_cells {clock_ctrl.req_valid_wake_q*}]
-set_clock_latency 280 [get_pins -of_objects $wake_flops -filter "is_register_clock"]
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set wake_flops [get_cells {clock_ctrl.req_valid_wake_q*}]
+    set_clock_latency 280 [get_pins -of_objects $wake_flops -filter "is_register_clock"]
+}
 
 # ahb-lite, with hresetn timed as an AHB input
 set fabric [at_mean_arrival hclk]
@@ -57,20 +59,22 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 900 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# scan ports, 40% of each chain's clock; chain 34 is the hclk chain
+# Scan ports carry nothing while scan_en is 0, but every port is budgeted. The outside takes
+# 20% of the cycle here: the chains' ends are the tiles' registers, up to 450 um from the
+# south-edge pins. Chain 34 is the hclk chain.
 set core_chains {}
 for {set chain 0} {$chain < 34} {incr chain} {
     lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set core_scan_in [get_ports -filter "direction == input" $core_chains]
 set core_scan_out [get_ports -filter "direction == output" $core_chains]
-set_input_delay {*}$core -max [expr {0.4 * 943}] $core_scan_in
+set_input_delay {*}$core -max [expr {0.2 * 943}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.4 * 943}] $core_scan_out
+set_output_delay {*}$core -max [expr {0.2 * 943}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max 800 [get_ports {scan_in[34]}]
+set_input_delay {*}$fabric -max 400 [get_ports {scan_in[34]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$fabric -max 800 [get_ports {scan_out[34]}]
+set_output_delay {*}$fabric -max 400 [get_ports {scan_out[34]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34]}]
 
 # clock domain crossings

@@ -20,7 +20,7 @@ gds = "$tile/6_final.gds"
 lib = { slow = "$tile/monrovia_tile_SS.lib", typical = "$tile/monrovia_tile_TT.lib", fast = "$tile/monrovia_tile_FF.lib" }
 
 # budgets the specification leaves open: hresetn is timed as an AHB-Lite input, and the scan
-# ports get the shift budget in every mode
+# ports, idle outside shift, give the outside 20% of the cycle in func and bist
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "bist"]
@@ -29,8 +29,8 @@ input_ns = [0.0, 0.9]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "bist"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
 
 [[mode]]
 name = "func"

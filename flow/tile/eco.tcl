@@ -5,14 +5,9 @@ set_thread_count 8
 tile_open_corners $tile_build/6_final.odb constraints/monrovia_tile_func.sdc 1
 set block [ord::get_db_block]
 
-# parasitics of the finished layout, as sign-off extracts them when it has run
-set parasitics build/signoff/monrovia_tile/parasitics
-foreach {corner name} {slow SS fast FF} {
-  if {[file exists $parasitics/$name.spef]} {
-    read_spef -corner $corner $parasitics/$name.spef
-  } else {
-    read_spef -corner $corner $tile_build/6_final.spef
-  }
+# parasitics of the finished layout, as the finish stage extracted them
+foreach corner {slow fast} {
+  read_spef -corner $corner $tile_build/6_final.spef
 }
 tile_figures "eco: start"
 
@@ -53,17 +48,11 @@ foreach gate $gates {
 }
 puts "eco: $index clock gates resized and delayed"
 
-# The scan enable's port buffer drives the sixteen branch buffers across the whole tile;
-# an x16 keeps their input slew within the limit at SS, which repair_design does not see
-# on read parasitics.
-set enable_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-$enable_buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_[asap7_tag [lindex $tile_flavours 0]]]
-
 # repair: setup with the scan enable held, hold with it free
 repair_timing -setup -setup_margin 3 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised.

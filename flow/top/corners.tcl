@@ -1,0 +1,89 @@
+# A session of a stage from the clock tree on: the slow and fast corners together, so that
+# repair sees setup and hold where sign-off does, with the tile's view of each corner.
+source flow/common/asap7.tcl
+source flow/common/checks.tcl
+set_thread_count $::env(TOP_THREADS)
+
+proc top_open_corners {database tree_built} {
+  global asap7_platform
+  read_db $database
+  define_corners slow fast
+  source $asap7_platform/liberty_suppressions.tcl
+  foreach {corner scene} {SS slow FF fast} {
+    foreach file [asap7_liberty_files $corner $::env(TOP_VT)] {
+      read_liberty -corner $scene $file
+    }
+    read_liberty -corner $scene $asap7_platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty -corner $scene $::env(TILE_VIEWS)/monrovia_tile_$corner.lib
+  }
+  set ::clock_tree_built $tree_built
+  read_sdc_strict constraints/monrovia_func.sdc
+  set_dont_use [asap7_dont_use]
+  asap7_parasitics
+  set_wire_rc -signal -layers {M4 M5}
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Mean clock arrival of the top's registers, of each tile's registers (its clk pin plus the
+# view's insertion) and of the SRAM clock pins, at each corner, in ps.
+proc top_clock_report {stage} {
+  lassign [::clock_arrival::measure clk] name pins means
+  foreach corner {slow fast} {
+    set registers {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        lappend registers [expr {[dict get $corners $corner] * 1e12}]
+      }
+    }
+    set registers [lsort -real $registers]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    puts [format "%s: %s, %d top registers on clk, %.1f to %.1f ps, mean %.1f ps" $stage $corner \
+      [llength $registers] [lindex $registers 0] [lindex $registers end] $mean]
+    set insertion [top_view_insertion $corner]
+    set tiles {}
+    set srams {}
+    foreach inst [get_cells -hierarchical *] {
+      switch [get_property $inst ref_name] {
+        monrovia_tile {
+          set arrival [top_arrival [sta::find_pin [get_full_name $inst]/clk] $corner]
+          lappend tiles [format "%.1f" [expr {$arrival + $insertion}]]
+        }
+        fakeram_256x128 {
+          lappend srams [format "%.1f" [top_arrival [sta::find_pin [get_full_name $inst]/clk] $corner]]
+        }
+      }
+    }
+    puts "$stage: $corner, tile registers (clk pin and $insertion ps inside): [join $tiles {, }]"
+    puts "$stage: $corner, SRAM clock pins: [join $srams {, }]"
+  }
+}
+
+# the clk edge at a pin, midway between early and late, in ps; empty if clk does not reach it
+proc top_arrival {pin corner} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk $corner]} {
+    return ""
+  }
+  return [expr {[dict get $found clk $corner] * 1e12}]
+}
+
+# the tile view's insertion from its clk pin to its registers, as the view states it
+proc top_view_insertion {corner} {
+  set view [open $::env(TILE_VIEWS)/monrovia_tile_[dict get {slow SS fast FF} $corner].lib]
+  set values {}
+  set pending 0
+  while {[gets $view line] >= 0} {
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line]} {
+      set pending 2
+    } elseif {$pending && [regexp {values\("([^"]*)"\)} $line -> value]} {
+      lappend values $value
+      incr pending -1
+    }
+  }
+  close $view
+  if {[llength $values] != 4} {
+    error "tile view for $corner: expected four clock tree path values, found [llength $values]"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / 4.0}]
+}
