@@ -782,15 +782,17 @@ module monrovia_tb;
   endtask
 
   // rst_n between clock edges; under load, wait for a cycle with both a ready port and a response
-  task automatic core_reset_assert(bit loaded = 0);
+  task automatic core_reset_assert(bit loaded = 0, bit every_port = 0);
     int n;
     n = 0;
     forever begin
       @(posedge clk);
       #0.33;
-      if (!loaded || (req_ready & req_valid) != 0 && rsp_valid != 0 || n > 200) break;
+      if (!loaded || n > 200) break;
+      if ((every_port ? req_ready == 8'hFF : (req_ready & req_valid) != 0) && rsp_valid != 0) break;
       n++;
     end
+    if (every_port && req_ready != 8'hFF) fail($sformatf("no cycle with every port ready before rst_n, req_ready %02h", req_ready));
     if (loaded)
       $display("rst_n falls at cycle %0d with req_valid %02h, req_ready %02h, rsp_valid %02h",
                cycle, req_valid, req_ready, rsp_valid);
@@ -1278,6 +1280,71 @@ module monrovia_tb;
     drain();
     set_config(0, 8'hFF);
     read_range(1024, 1279);
+
+    // CTRL written while one port reads or writes its own tile's bank every other cycle
+    // The last read keeps its tile busy 7 cycles longer than the last write, so the port must
+    // reopen 7 cycles later. Requests are spaced so that the last read is alone in the reorder
+    // buffer, with no response of an earlier read in the response register behind it.
+    for (int p = 0; p < PORTS; p++) begin
+      longint gap[2];
+      for (int kind = 0; kind < 2; kind++) reopen_gap(p, kind, (2 * p + kind + 1) % 8, gap[kind]);
+      if (gap[1] - gap[0] != 7)
+        fail($sformatf("port %0d reopened %0d cycles after its last read, %0d after its last write; the read must keep its tile busy 7 cycles longer",
+                       p, gap[1], gap[0]));
+      else if (p == 0) $display("CTRL written under load: port reopens %0d cycles after its last write, %0d after its last read", gap[0], gap[1]);
+    end
+    set_config(0, 8'hFF);
+  endtask
+
+  // Only row 0 is used, which every hash maps alike, so the change needs no care with addresses.
+  task automatic reopen_gap(int p, bit reads, int unsigned hash, output longint gap);
+    longint last_accept;
+    longint stopped;
+    longint reopened;
+    longint accepts_seen;
+    for (int k = 0; k < 150; k++) begin
+      request_t r;
+      r.write = !reads;
+      r.address = p;
+      r.data = random_word();
+      r.at = cycle + 10 + 2 * k;
+      list_push(p, r);
+    end
+    traffic_ports(GEN_LIST, 8'(1 << p));
+    clk_wait(30);
+    last_accept = -1;
+    stopped = -1;
+    reopened = -1;
+    fork
+      ahb_write(REG_CTRL, ctrl_value(hash, 8'hFF));
+      begin
+        accepts_seen = accepted_total[p];
+        for (int n = 0; n < 250 && reopened < 0; n++) begin
+          @(posedge clk);
+          #0.2;
+          if (accepted_total[p] != accepts_seen) begin
+            last_accept = cycle;
+            accepts_seen = accepted_total[p];
+          end
+          if (!req_ready[p] && stopped < 0) stopped = cycle;
+          if (req_ready[p] && stopped >= 0) begin
+            reopened = cycle;
+            if (model.outstanding(p) > 0)
+              fail($sformatf("port %0d reopened after a CTRL write with %0d of its reads still in flight", p, model.outstanding(p)));
+          end
+        end
+      end
+    join
+    list_q[p].delete();
+    traffic(GEN_IDLE);
+    wait_config();
+    model.hash = hash;
+    drain();
+    gap = reopened - last_accept;
+    if (reopened < 0) fail($sformatf("port %0d did not stop and reopen for a CTRL write", p));
+    else if (last_accept < stopped - 1)
+      fail($sformatf("port %0d: last request before the CTRL write accepted at %0d, more than one edge before the port closed at %0d",
+                     p, last_accept, stopped));
   endtask
 
   task automatic read_counters(output logic [31:0] counts[COUNTERS]);
@@ -1541,6 +1608,19 @@ module monrovia_tb;
     expect_reg(REG_STATUS, 32'h8, 32'hC, "STATUS after BIST");
     fill_range(100, 163);
     read_range(0, 99);
+
+    // a second start with no core reset between, over banks that hold data again
+    // Word 0 of every bank is written, so an SRAM enabled in a cycle that carries no March C-
+    // access shows as a failing bank.
+    fill_range(0, 511);
+    model.bist_clear();
+    ahb_write(REG_BIST_CTRL, 1);
+    ahb_read(REG_STATUS, value);
+    if (!value[ST_BIST_BUSY]) fail($sformatf("BIST_BUSY low right after the second start, STATUS %08h", value));
+    wait_status(ST_BIST_BUSY, 0, 2000, "BIST_BUSY at the end of the second run");
+    expect_reg(REG_STATUS, 32'h8, 32'hC, "STATUS after the second BIST");
+    expect_reg(REG_BIST_RESULT, 0, 32'hFFFF_FFFF, "BIST_RESULT of the second run");
+    read_range(0, WORDS - 1);
   endtask
 
   task automatic test_core_reset();
@@ -1607,6 +1687,58 @@ module monrovia_tb;
     take_snapshot(counts);
     check_counts(counts, "after rst_n");
     set_config(0, 8'hFF);
+
+    // rst_n through the synchroniser and with test_mode bypassing it
+    begin
+      longint offset[2];
+      for (int bypass = 0; bypass < 2; bypass++) reset_release_offset(bypass, offset[bypass]);
+      $display("rst_n release to sleep less the awake count: %0d with test_mode low, %0d with it high",
+               offset[0], offset[1]);
+      if (offset[0] - offset[1] != 2)
+        fail($sformatf("test_mode moved the end of the core reset by %0d cycles, not by the synchroniser's 2 flops",
+                       offset[0] - offset[1]));
+    end
+  endtask
+
+  // rst_n under load with every port ready, so that each port's gate is seen to fall with the pin.
+  // The result is the cycles from the release until the ports close for sleep, less the awake
+  // count. Everything after the end of the core reset is the same with test_mode high or low, so
+  // the two results differ by the synchroniser's delay alone.
+  task automatic reset_release_offset(bit bypass, output longint offset);
+    logic [31:0] counts[COUNTERS];
+    longint released;
+    longint closed;
+    bit opened;
+    test_mode = bypass;
+    random_low = 0;
+    random_high = WORDS - 1;
+    valid_pct = 100;
+    write_pct = 50;
+    traffic(GEN_RANDOM);
+    clk_wait(40);
+    core_reset_assert(1, 1);
+    traffic(GEN_IDLE);
+    clk_wait(8);
+    core_reset_release();
+    released = cycle;
+    opened = 0;
+    closed = -1;
+    for (int n = 0; n < 600 && closed < 0; n++) begin
+      @(posedge clk);
+      #0.2;
+      if (req_ready != 0) opened = 1;
+      else if (opened) closed = cycle;
+    end
+    test_mode = 0;
+    offset = 0;
+    if (closed < 0) begin
+      fail($sformatf("with test_mode %0d the ports did not open and close for sleep after rst_n", bypass));
+      return;
+    end
+    clk_wait(4);
+    take_snapshot(counts);
+    check_counts(counts, "after rst_n with no traffic");
+    offset = closed - released - longint'(counts[CNT_AWAKE]);
   endtask
 
   task automatic test_latency();
@@ -1740,6 +1872,35 @@ module monrovia_tb;
       if (first_accept_cycle[p] < 0 || first_accept_cycle[p] - seen > 5)
         fail($sformatf("port %0d: request seen at edge %0d but accepted at %0d", p, seen, first_accept_cycle[p]));
       drain();
+    end
+
+    // a lone write, then a lone read, of each port to its own tile's bank
+    // The tile stays busy to the bank register at edge 4 after a write and to the response
+    // register at edge 11 after a read, so the ports must close for sleep 7 cycles later.
+    for (int p = 0; p < PORTS; p++) begin
+      longint hold[2];
+      for (int kind = 0; kind < 2; kind++) begin
+        longint closed;
+        wait_asleep();
+        for (int q = 0; q < PORTS; q++) first_accept_cycle[q] = -1;
+        first_ready_watch = 1;
+        if (kind == 0) list_write(p, p, random_word());
+        else list_read(p, p);
+        traffic_ports(GEN_LIST, 8'(1 << p));
+        closed = -1;
+        for (int n = 0; n < 120 && closed < 0; n++) begin
+          @(posedge clk);
+          #0.2;
+          if (first_accept_cycle[p] >= 0 && !req_ready[p]) closed = cycle;
+        end
+        first_ready_watch = 0;
+        hold[kind] = closed - first_accept_cycle[p];
+        if (closed < 0) fail($sformatf("port %0d: no sleep within 120 cycles of a lone %s", p, kind ? "read" : "write"));
+      end
+      if (hold[1] - hold[0] != 7)
+        fail($sformatf("port %0d: sleep %0d cycles after a lone read, %0d after a lone write; the read must keep its tile busy 7 cycles longer",
+                       p, hold[1], hold[0]));
+      else if (p == 0) $display("sleep %0d cycles after a lone write, %0d after a lone read", hold[0], hold[1]);
     end
 
     // a disabled port does not keep the block awake
