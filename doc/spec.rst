@@ -263,7 +263,7 @@ The top instantiates ``monrovia_tile`` eight times with no parameter override. T
      - the port's own signals, as in the interface manual, one port wide
    * - ``cfg_hash[2:0]``
      - in
-     - applied ``HASH``
+     - applied ``HASH``, from a copy of the hash register beside the tile, one cycle behind it
    * - ``cfg_accept``
      - in
      - the port may accept (enabled, awake, no change or BIST pending, not in reset)
@@ -351,6 +351,12 @@ captured value is applied only if ``hresetn`` was not seen low from the capture 
 cycles after it, and is otherwise discarded with the ports still stopped, since the ``hclk`` side
 sends the reset values once ``hresetn`` ends. A four-phase handshake with level signals recovers from
 a reset of either side alone.
+
+The applied hash reaches each tile through a copy register beside it, one cycle after the central
+register, because the wire from the centre of the bank row to the outer tiles takes more than the
+tile's input budget leaves. ``cfg_accept`` rises at the earliest one cycle after the apply and a
+tile's ``req_ready`` one cycle later, so the first request under a new hash is taken three cycles
+after the apply, when every copy already holds it.
 
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~
@@ -716,7 +722,11 @@ model with a typical view only makes 240 ps.
      - in
      - 240 ps of SRAM clock-to-output plus the top's wire
      - see signoff/monrovia_tile.toml
-   * - ``cfg_hash``, ``cfg_accept``, ``rst_n``
+   * - ``cfg_hash``
+     - in
+     - from the tile's own copy of the hash register, beside it
+     - see signoff/monrovia_tile.toml
+   * - ``cfg_accept``, ``rst_n``
      - in
      - from top registers near the centre of the bank row, up to about 420 um away
      - see signoff/monrovia_tile.toml

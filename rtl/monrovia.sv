@@ -212,6 +212,18 @@ module monrovia (
     .cmd_clear(cmd_clear)
   );
 
+  // hash copies beside the tiles
+  // The hash register lies at the centre of the bank row, up to 500 um from the outer tiles.
+  // A copy for each tile gives that wire a cycle of its own. The ports open three cycles
+  // after an apply at the earliest, so no request meets the old hash.
+  logic [23:0]  tile_hash;
+
+  for (genvar i = 0; i < 8; i++) begin : gen_tile_hash
+    always_ff @(posedge clk) begin
+      tile_hash[3*i +: 3] <= cfg_hash;
+    end
+  end
+
   // tiles
   for (genvar i = 0; i < 8; i++) begin : gen_tile
     monrovia_tile tile (
@@ -228,7 +240,7 @@ module monrovia (
       .req_wdata(req_wdata[128*i +: 128]),
       .rsp_valid(tile_rsp_valid[i]),
       .rsp_rdata(rsp_rdata[128*i +: 128]),
-      .cfg_hash(cfg_hash),
+      .cfg_hash(tile_hash[3*i +: 3]),
       .cfg_accept(cfg_accept[i]),
       .tile_busy(tile_busy[i]),
       .evt_read(evt_read[i]),
