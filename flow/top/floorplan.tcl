@@ -156,11 +156,23 @@ foreach bterm [$block getBTerms] {
 # The bank row and the middle of the south edge hold the top's logic. The rest of the south
 # edge, the mid channel, the channels and most of the north band carry wires only: rows there
 # would bring M1 and M2 rails and their via stacks up to M7, which take a share of every
-# layer's tracks. The north band keeps one strip of rows for the link repeaters, cut at the
-# channel mouths where the links turn.
+# layer's tracks. The north band keeps strips of rows for the link repeaters at a few
+# heights, cut at the channel mouths where the links turn: with one strip every wire ran
+# between repeaters at the same height, and the band overflowed there and above while its
+# upper part stayed below 60% (run top-g7).
 set south_rows 200.0
-set strip_y0 [expr {$tile_y + $tile_height + $::env(TOP_STRIP_Y)}]
-set strip_y1 [expr {$strip_y0 + $::env(TOP_STRIP_HEIGHT)}]
+set strips {}
+foreach offset $::env(TOP_STRIP_Y) {
+    set strip_y0 [expr {$tile_y + $tile_height + $offset}]
+    lappend strips [list $strip_y0 [expr {$strip_y0 + $::env(TOP_STRIP_HEIGHT)}]]
+}
+proc in_strip {y} {
+    foreach strip $::strips {
+        lassign $strip y0 y1
+        if {$y >= $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
 set mid_y0 [expr {$bank_y + $sram_height}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -172,7 +184,7 @@ foreach row [$block getRows] {
     if {$y0 >= $bank_y - 0.27 && $y0 < $mid_y0 - 0.27} continue
     if {$y0 < $bank_y - 0.27} {
         lappend south_pieces [list [$box yMin] [$row getOrient]]
-    } elseif {$y0 >= $strip_y0 && $y0 < $strip_y1} {
+    } elseif {[in_strip $y0]} {
         lappend strip_rows [list [$box yMin] [$row getOrient]]
     }
     odb::dbRow_destroy $row
@@ -200,7 +212,8 @@ foreach entry $strip_rows {
         set x0 [expr {$gap * ($tile_width + $channel) + $channel + $mouth}]
     }
 }
-puts [format "rows: bank row, %.0f um of the south edge, north strip %.2f to %.2f um" $south_rows $strip_y0 $strip_y1]
+puts [format "rows: bank row, %.0f um of the south edge, north strips from %s um" $south_rows \
+    [join [lmap strip $strips {format "%.2f to %.2f" {*}$strip}] ", "]]
 
 # taps, kept 2 um off every macro
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set north_y [expr {$tile_top + round(($::env(TOP_STRIP_Y) + $::env(TOP_STRIP_HEIGHT) / 2.0) * $dbu)}]
+set north_lines [lmap offset $::env(TOP_STRIP_Y) {
+    expr {$tile_top + round(($offset + $::env(TOP_STRIP_HEIGHT) / 2.0) * $dbu)}
+}]
 set south_y [expr {$sram_top - round(3.0 * $dbu)}]
 
 # southern lines
@@ -81,7 +83,9 @@ set south_y [expr {$sram_top - round(3.0 * $dbu)}]
 set south_lines 20
 set line_pitch [expr {round(2.7 * $dbu)}]
 proc band_y {link bit} {
-    if {[link_side $link $bit] eq "north"} { return $::north_y }
+    if {[link_side $link $bit] eq "north"} {
+        return [lindex $::north_lines [expr {($bit eq "" ? 0 : $bit) % [llength $::north_lines]}]]
+    }
     return [expr {$::south_y - ($bit % $::south_lines) * $::line_pitch}]
 }
 set sram_spans [lsort -integer -index 0 $sram_spans]

@@ -21,7 +21,7 @@ source flow/top/scan.tcl
 puts "scan: chains of [join [top_scan_stitch $block] {, }] flops"
 
 # port buffers
-# The rows nearest the requester pins are the north repeater strip, so their buffers go
+# The rows nearest the requester pins are the highest repeater strip, so their buffers go
 # there below each pin, and the others to the rows of the south edge below theirs.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set dbu [$block getDbUnitsPerMicron]
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
         set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
     }
 }
-set north_buffer_y [expr {$tile_top + round(($::env(TOP_STRIP_Y) + $::env(TOP_STRIP_HEIGHT) - 1.0) * $dbu)}]
+set north_buffer_y [expr {$tile_top + round(([lindex $::env(TOP_STRIP_Y) end] + $::env(TOP_STRIP_HEIGHT) - 1.0) * $dbu)}]
 set south_buffer_y [expr {round(2.0 * $dbu)}]
 set half_height [expr {[[$block getDieArea] yMax] / 2}]
 set port_buffers 0

@@ -1,8 +1,8 @@
 TOP_BUILD ?= build/monrovia
 TILE_VIEWS ?= build/monrovia_tile
 TOP_NORTH_BAND ?= 64
-TOP_STRIP_Y ?= 8
-TOP_STRIP_HEIGHT ?= 8.64
+TOP_STRIP_Y ?= 8 30 52
+TOP_STRIP_HEIGHT ?= 4.32
 # A BUFx8 driving M4 or M6 at SS is fastest with 130 to 180 um between repeaters.
 TOP_REPEATER ?= BUFx8_ASAP7_75t_R
 TOP_REPEATER_SPACING ?= 180
@@ -16,7 +16,7 @@ TOP_TILE := $(TILE_VIEWS)/monrovia_tile.lef $(TILE_VIEWS)/monrovia_tile_SS.lib
 TOP_TCL := flow/common/asap7.tcl flow/top/libraries.tcl flow/top/open.tcl flow/top/scan.tcl flow/tile/scan.tcl
 TOP_STAMPED := flow/common/stamped.sh
 TOP_ENV = env TILE_VIEWS=$(TILE_VIEWS) TOP_VT="$(TOP_VT)" TOP_THREADS=4 TOP_NORTH_BAND=$(TOP_NORTH_BAND) \
-  TOP_STRIP_Y=$(TOP_STRIP_Y) TOP_STRIP_HEIGHT=$(TOP_STRIP_HEIGHT) TOP_REPEATER=$(TOP_REPEATER) \
+  TOP_STRIP_Y="$(TOP_STRIP_Y)" TOP_STRIP_HEIGHT=$(TOP_STRIP_HEIGHT) TOP_REPEATER=$(TOP_REPEATER) \
   TOP_REPEATER_SPACING=$(TOP_REPEATER_SPACING) TOP_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS)
 TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 TOP_STAGE = $(TOP_ENV) STAGE_INPUT=$(TOP_BUILD)/$(1) STAGE_OUTPUT=$(TOP_BUILD)/$(2) \
