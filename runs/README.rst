@@ -128,6 +128,24 @@ Figures come from the logs named in each record.
      - not routed
      - not routed
      - 894.24 x 253.04 um
+   * - ``top-g7``
+     - top
+     - global route (three rounds), wires estimated on M4 and M5, 64 um north band
+     - -35.6 at placement, -110.0 at global route
+     - -527, -2,546
+     - not timed
+     - 37,165
+     - not routed
+     - 24,551 placed cells, 894.24 x 265.04 um
+   * - ``top-g8``
+     - top
+     - global route (three rounds), north repeaters in three strips
+     - -68.3 at placement, -158.1 at global route
+     - -1,896, -2,247
+     - not timed
+     - 2,616
+     - not routed
+     - 25,561 placed cells, 894.24 x 265.04 um
 
 Records
 -------
@@ -143,3 +161,5 @@ Records
 - ``top-g5.rst``: run ``top-g5``, with ``top-g5-congestion.png`` and ``top-g5-place.png``.
 - ``tile-route.rst``: run ``tile-r1``, with ``tile-r1.png``.
 - ``top-hresetn.rst``: run ``top-g6``.
+- ``top-g7.rst``: run ``top-g7``, with ``top-g7-congestion.png`` and ``top-g7-place.png``.
+- ``top-g8.rst``: run ``top-g8``, with ``top-g8-congestion.png`` and ``top-g8-place.png``.
