@@ -56,3 +56,53 @@ releases it within two cycles, while sleep needs 16 idle cycles and a configurat
 four; no run reaches a state in which tile 0's reorder buffer is the only busy unit for long
 enough to matter. An earlier CI trial ran the tile with only the workload run and caught 14 of
 30; that is why the tile's design file now lists every run.
+
+Checks at the pins for the survivors
+------------------------------------
+
+The bench gained four checks, all at the block's pins (the bench reads no internal signal, and
+the mutation runs simulate a flattened netlist in which no hierarchical name survives):
+``core_reset`` pulses ``rst_n`` under load with every port ready, with ``test_mode`` low and then
+high, and requires the end of the core reset to move by exactly the synchroniser's two flops;
+``bist`` runs a second BIST without a reset after rewriting word 0 of every bank, which must pass
+and leave every word 0; ``wake`` and ``ports`` compare the cycles to sleep or to reopening after a
+lone read and a lone write to the port's own bank, which must differ by the seven cycles between
+the bank register and the response register. Each survivor was checked on a copy of the RTL with
+the mutation made by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - result
+     - failure line
+   * - top reset synchroniser, ``stage_q[0]`` stuck at 1
+     - caught by ``core_reset``
+     - test_mode moved the end of the core reset by 1 cycles, not by the synchroniser's 2 flops
+   * - ``mbist.ce_q`` stuck at 1
+     - caught by ``bist``
+     - BIST_RESULT of the second run (0x010) read 0000ffff, expected 00000000
+   * - tile 0, reorder buffer's busy left out of ``tile_busy``
+     - caught by ``wake`` and ``ports``
+     - port 0: sleep 30 cycles after a lone read, 25 after a lone write
+   * - tile 0, ``tile_busy`` stuck at 0
+     - caught by ``ports``
+     - port 0 reopened after a CTRL write with 2 of its reads still in flight
+   * - tile 0, ``count != 0`` stuck at 0 in the reorder buffer's busy
+     - caught by ``ports``
+     - reopened 15 cycles after its last read, 10 after its last write
+   * - inverted clock at ``reorder_buffer.g_entry[6].entry_gate``
+     - survives every run
+     - none
+
+The inverted gate clock writes entry 6 at the falling edge with the data that the rising edge
+would take, so nothing changes at the pins with ``scan_en`` low; only the gate's output shows it.
+It stays a known survivor.
+
+One mutation run of each level with these checks (``make mutants``, four threads) passed both
+bars: the top in 493 s, the tile in 220 s, where survivors 4, 97 and 104 were caught by ``ports``
+and survivor 3 (the gate above) lived. The top's draw held a new survivor, port 5's synchroniser
+with ``rst_n`` stuck at 1 on its ``test_mode`` path, which is why ``core_reset`` now pulses
+``rst_n`` with every port ready; that mutant, rebuilt from the mutation run's own netlist, now
+fails with "req_ready 20 did not fall with rst_n". The full mutation run was not repeated after
+that last edit. All eleven runs pass with seeds 2 to 7 and at periods of 0.9 to 1.1 ns.
