@@ -588,10 +588,20 @@ top's own 11,500 cells and about 2,500 hold buffers at the SRAM pins, the top ho
 Clocking
 --------
 
-``clk`` enters at the south edge near the centre. Near the root sit the eight tile gates, one for
-each tile, all driven with the same enable by ``spx_clock_ctrl``, and each with ``scan_en`` as its
-test enable. A gated clock runs to its tile's ``clk`` pin and, in the top, to the two SRAMs under
-that tile.
+``clk`` enters at the south edge near the centre. The eight tile gates, one for each tile, are all
+driven with the same enable by ``spx_clock_ctrl``, and each has ``scan_en`` as its test enable. A
+gated clock runs to its tile's ``clk`` pin and, in the top, to the two SRAMs under that tile and
+their BIST multiplexers. The gates stand in the bank row below their tiles, where placement puts
+them: with the gates at the root and a net of their own to each tile, a trial of the tree stage
+came out about 60 ps later at SS, since every gated branch then spans up to 450 um.
+
+The top's tree is built by OpenROAD's tree builder, which balances each tile's ``clk`` pin plus
+the insertion that the tile's view states against the top's registers. Two groups of sinks are
+left out of that balance. The SRAM clock pins are joined after the tree to the leaf net of their
+own BIST multiplexer's registers, since the builder otherwise puts them on one tree with the
+tiles. The eight port synchronisers by the north edge get a net of their own from a buffer at the
+clock pin, buffered after the tree: built into it they set the latency that every other branch
+was padded to. Their release is bounded by a maximum delay that ignores clock latency.
 
 Insertion from the ``clk`` pin to any register or SRAM clock pin is at most 595 ps at SS with the
 5% late derate. The budget is:
