@@ -21,8 +21,11 @@ set_global_routing_region_adjustment \
   [list 0 [expr {double($tile_top) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   -layer M2 -adjustment 0.90
 
+# A round of rip-up takes about five minutes here and 50 rounds took overflow down by a fifth in
+# five rounds on the first trial, so the routes keep what three rounds leave for the detailed
+# router, which sees the same channels with all their tracks.
 pin_access
-global_route -verbose -resistance_aware -congestion_iterations 50 \
+global_route -verbose -resistance_aware -allow_congestion -congestion_iterations $::env(TOP_GRT_ITERATIONS) \
   -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].congestion.rpt
 estimate_parasitics -global_routing
 top_clock_report "grt: routed"
