@@ -146,6 +146,33 @@ Figures come from the logs named in each record.
      - 2,616
      - not routed
      - 25,561 placed cells, 894.24 x 265.04 um
+   * - ``tile-r2``
+     - tile
+     - routed, GDS, views, sign-off run (the tile of ``tile-p2``)
+     - -13.1
+     - -100.4 (sign-off, SS)
+     - +5.2 at FF
+     - 0
+     - 0
+     - 36,754 cells, 5,774 um2, 65.8%
+   * - ``top-r1``
+     - top
+     - clock tree and global route with repair, on interim views of the routed tile
+     - +0.3 placed, -109.7 at global route after repair
+     - 0 placed, -5,266 after repair
+     - +5.2 at global route
+     - 2,275
+     - not routed
+     - 25,699 placed cells, 894.24 x 265.04 um
+   * - ``power-d1``
+     - both
+     - power of the three workloads on development netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 5.9%, partial 35.5% of full load
 
 Records
 -------
@@ -163,3 +190,5 @@ Records
 - ``top-hresetn.rst``: run ``top-g6``.
 - ``top-g7.rst``: run ``top-g7``, with ``top-g7-congestion.png`` and ``top-g7-place.png``.
 - ``top-g8.rst``: run ``top-g8``, with ``top-g8-congestion.png`` and ``top-g8-place.png``.
+- ``tile-r2.rst``: run ``tile-r2`` and its sign-off run, with ``tile-r2.png``.
+- ``power-d1.rst``: run ``power-d1``.

@@ -7,14 +7,18 @@ a tile (`monrovia_tile`: front end, reorder buffer, one node output of each stag
 and two bank controllers) placed eight times, and a top (`monrovia`) with the SRAMs, the AHB-Lite
 slave, counters, clock gates and memory BIST.
 
-![the top placed: eight tiles in a row, SRAM pairs below, top logic (green) and link repeaters (red); run top-g4](runs/top-g4-place.png)
+![the top placed: eight tiles in a row, SRAM pairs below, top logic and link repeaters in the bank row and three strips of the north band; run top-g8](runs/top-g8-place.png)
 
-The block is **not signed off**. The tile has been routed to GDS once (run `tile-r1`, before its
-link pins were split) and its sign-off run passes every check but `slack` (-6.2 ps setup, -2.8 ps
-hold), `electrical` (six slew misses) and `record`. The top is placed and globally routed only.
-Every open item stands in `signoff/pending`.
-The figures below name the run that gave each one; the records in [runs/](runs/README.rst) say
-which sources each run used, and `tile-r1` is the only routed one.
+The block is **not signed off**. The tile is routed to GDS with its link pins split (run
+`tile-r2`), and its sign-off run passes every check but `slack`: twelve clock-gate enables miss
+setup by up to 13.1 ps and one output by 2.5 ps, while hold, slew, DRC, LVS, IR drop, power,
+equivalence and the gate-level bench pass. The top (run `top-r1`, on interim views of the routed
+tile) has its clock tree and global route and is being routed; it has no GDS or sign-off run yet.
+Every open item stands in `signoff/pending`. The figures below name the run that gave each one;
+the records in [runs/](runs/README.rst) say which sources each run used.
+
+RTL freeze: commit `cf3d283` (the hash copy register beside each tile, for a top timing miss in
+run `top-g8`). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -22,40 +26,69 @@ which sources each run used, and `tile-r1` is the only routed one.
 |---|---|---|---|
 | throughput, full load | at least 134 GB/s | 135.74 GB/s | bench `+test=workload` |
 | conflict-free read latency | at most 14 cycles | 11 | bench `+test=latency` |
-| core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile -6.2 ps routed and extracted | `tile-r1` |
-| | | top -65 ps placed; -157 ps at global route (links) | `top-g6`, `top-g5` |
-| tile size | about 25,000 cells | 24,945 synthesised | `tile-s1` |
-| top size of its own | about 15,000 cells | 11,396 synthesised; 26,150 placed with 11,905 repeaters and 2,307 port buffers | `top-s1`, `top-g5` |
-| tile utilisation | 52% | 54% placed, die 98.28 x 95.04 um; 59.8% routed | `tile-p2`, `tile-r1` |
-| SLVT share, both levels | at most 25% | tile 12.4% routed; top uses none | `tile-r1`, `top-s1` |
-| top global route | no overflow | 37,861, in the north band | `top-g5` |
-| hold at SS and FF, every mode | slack at least 0 | tile -2.8 ps at FF; top not measured | `tile-r1` |
-| clock insertion from the `clk` pin | at most 595 ps, late-derated | tile alone 218 ps (280 planned); top not built | `tile-r1` |
-| skew across all tiles | at most 100 ps | inside one tile 22.7 ps (25 planned); top not built | `tile-r1` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.54%; top not measured | `tile-r1` |
-| idle and partial-load power | at most 15% and 40% of full load | not measured | |
-| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top not routed | `tile-r1` |
+| core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile -13.1 ps routed and extracted (12 gate enables) | `tile-r2` |
+| | | top +0.3 ps placed; -109.7 ps after repair at global route (links into tile 1) | `top-r1` |
+| placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top +0.3 ps (wires estimated on M4 and M5; -91.7 ps in `top-g7` on the platform's estimate) | `tile-p2`, `top-r1` |
+| tile size | about 25,000 cells | 24,953 synthesised; 36,754 routed, 7,644 of them hold buffers | `tile-r2` |
+| top size of its own | about 15,000 cells | 12,016 synthesised; 25,699 placed with 11,208 repeaters and 2,309 port buffers | `top-r1` |
+| tile utilisation | 52% | 54% placed; 65.8% routed | `tile-p2`, `tile-r2` |
+| SLVT share, both levels | at most 25% | tile 12.0% routed; the top uses none | `tile-r2` |
+| top global route | no overflow | 2,275 (channels and the stage-2 links across tiles 2 to 5), from 37,165 | `top-r1`, `top-g7` |
+| hold at SS and FF, every mode | slack at least 0 | tile +5.2 ps at FF (sign-off); top +5.2 ps after repair at global route | `tile-r2`, `top-r1` |
+| clock insertion from the `clk` pin | at most 595 ps, late-derated | tile registers 549 to 592 ps at SS, SRAM pins up to 644 ps, midway between early and late: over the limit | `top-r1` |
+| skew across all tiles | at most 100 ps | not measured flat; 43 ps between the tiles' mean arrivals and 40.9 ps inside a tile at SS | `top-r1`, `tile-r2` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.515%; top not measured | `tile-r2` |
+| idle and partial-load power | at most 15% and 40% of full load | 5.9% and 35.5% (development run: top netlist without wire parasitics) | `power-d1` |
+| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top not routed | `tile-r2` |
+| scan shift, every chain | all chains shift | tile 4 chains, top 3 chains and the 32 tile chains through it: pass | `tile-r2`, `top-r1` |
+
+## Design review findings
+
+Each finding of the review (doc/design_review.rst) and what now covers it:
+
+| finding | case | covered by | state |
+|---|---|---|---|
+| 1 | bank placement halves the throughput | bench `+test=workload` | 135.74 GB/s |
+| 2 | replay queue out of age order | Murphi pipeline model, `+test=hotspot` | pass |
+| 3 | BIST with the SRAM clocks stopped | `+test=bist` | pass |
+| 4 | `hresetn` through a synchroniser loses a write | `+test=ahb` | pass |
+| 5 | `rst_n` alone loses the configuration | `+test=core_reset` | pass |
+| 6 | `rst_n` between edges accepts a request | `+test=core_reset` | pass |
+| 7 | channel escape at 156% | top global route | channels 1,379 overflow (`top-g8`) |
+| 8 | north band too small, repeaters unbudgeted | top global route, placed cell count | band clear in `top-g8` at 64 um |
+| 9 | skew budget without OCV | flat timing at SS | not yet run on a routed top |
+| 10 | tile utilisation | tile placement | 54% placed, 65.8% routed |
+| 11 | wake flops clocked at the root | `+test=wake`, top timing after the tree | wake paths pass after the tree (`top-r1`) |
+| 12 | asynchronous reset into core flops | `+test=core_reset`, sign-off crossings | pass |
+| 13 to 15 | reset and wake rules, transposed strides, `hresetn` and configuration | `+test=wake`, `+test=stride`, `+test=cfg_race` | pass |
 
 ## Open items and known weaknesses
 
-- The top has no clock tree, detailed routing or GDS, so its hold, insertion and skew across
-  the tiles, IR drop, power, DRC and LVS are unmeasured, and so are the idle and partial-load
-  power ratios. Its global route still overflows and its links miss setup (runs `top-g5`,
-  `top-g6`); its placed WNS of -65 ps misses the placement target of -47 ps (5% of the period).
-- The routed tile `tile-r1` predates the split of its link pins and its reset register; the
-  tile in the repository has been placed (`tile-p2`) but not routed. The ECO stage for its last
-  misses (`flow/tile/eco.tcl`) was written but its run not completed.
+- The top is not routed to GDS, so its detailed-route timing, IR drop, DRC, LVS and sign-off
+  verdict are unmeasured, and the flat timing across both levels has run only on development
+  inputs. Its global route leaves 2,275 overflow in the channels where the links climb into the
+  north band and where stage-2 links cut across tiles 2 to 5.
+- The top's clock insertion misses 595 ps: the tree builder balances every tile pin plus the
+  tile's insertion against the top's registers and pads the near branches with delay buffers to
+  the farthest (about 200 of them), so the tile registers sit near 570 ps and the SRAM pins up to
+  644 ps at SS before derating. The spread inside a tile is 40.9 ps at SS against 25 planned,
+  though 22.9 ps at FF.
+- The tile misses setup by 13.1 ps at twelve clock-gate enables behind `r1_in_flit`; the ECO stage
+  that resizes those gates and delays their clock has not yet given a measured result.
+- The 7,644 hold buffers that make the tile's shift paths pass at FF take its utilisation to 66%.
+- The power ratios come from a development run whose top netlist is the first clock-tree trial
+  (before the hash copies) without its wire parasitics; the partial ratio has 4.5 points of margin.
 - The 10-bit age rests on a measured bound, not a proof: the hot-spot run's longest read latency
   is 54 cycles against a window of 512, and every node asserts that the ages it compares differ
   by less than 256 (the specification, section Age).
-- Mutation survivors with no test: the first stage of a reset synchroniser and its `test_mode`
-  bypass, the BIST controller's SRAM enable in cycles without an access, and tile 0's
-  `tile_busy` from its reorder buffer (the records in `runs/bench.rst` give the reasons).
+- One mutant survives with no test: the inverted clock of a reorder-buffer entry gate, which
+  writes the entry at the falling edge with the same data and is invisible at the pins
+  (`runs/bench.rst`).
 - The four-state test (Icarus) cannot see every missing reset, since an `if` on an unknown value
   takes its else branch there; it was seen to catch one on the `STATUS` path.
-- The scan shift test covers the tile's four chains; the top's three chains are stitched but not
-  yet simulated. Shift-path hold misses by 2.8 ps at FF in the routed tile (`tile-r1`) and has
-  not been looked at in the top.
+- Flat timing in the shift mode cannot run: with `scan_en` held at 1, OpenSTA passes no rising
+  edge through the clock gates, so almost no register is clocked. The flat script stops there
+  with an error; the sign-off command times shift on its own.
 - `rst_n` must stay low for at least 4 cycles (the interface manual).
 - The kit's behavioural model of `fakeram_256x128` ORs writes into the word; the sign-off command
   corrects it, and the project's own tests use their own model.
@@ -80,12 +113,16 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutation checks on both levels, the tile's
-flow through global placement with its constraint, supply and floorplan checks, the early
-sign-off checks of both levels (the top on its synthesised netlist), and the four-state reset
-test with its bad input. Other targets: `make model` (Murphi, outside CI), `make tile-place`,
-`make tile-abstract` (views of the placed tile), `make tile-finish tile-views` (the routed tile
-and its views), `make tile-eco`, `make -f flow/top/top.mk top-grt`, `make scan-shift-tile`.
+It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
+line and branch coverage of the RTL, the tile's flow through global placement with its
+constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on its
+synthesised netlist), and the four-state reset test with its bad input. Other targets:
+`make model` (Murphi, outside CI), `make tile-place`, `make tile-abstract` (views of the placed
+tile), `make tile-finish tile-views` (the routed tile and its views), `make tile-eco`,
+`make top-grt` (the top's placement study), `make top-route top-finish` (the top's back end),
+`make scan-shift-tile scan-shift-top`, `make levels-flat-ss levels-flat-ff levels-slvt` (flat
+timing and the SLVT share of both levels) and `make power-workloads` (power of the three
+workloads).
 
 ## Tools
 
