@@ -76,3 +76,11 @@ holds at FF only. Detailed routing did not get faster with the new layer adjustm
 
 Not done in this run: the ECO stage for the twelve gates; the top has not yet been timed on these
 views.
+
+Scan shift on the routed tile (``make scan-shift-tile SCAN_DB=build/monrovia_tile/6_final.odb``)
+passed 13 of 13: four chains of 1,976 to 1,977 flops traced from the netlist, every one of the
+7,907 scan flops on a chain, and each pattern back after its chain's length::
+
+    PASS coverage 7907 of 7907 scan flops on the chains
+    PASS chain0 returns its pattern after 1976 cycles
+    13 passed, 0 failed

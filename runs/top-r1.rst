@@ -62,3 +62,12 @@ Global route with three rounds of rip-up took about 30 minutes, and the incremen
 repair over 35 minutes, most of it in rounds after the router had given up the clock nets'
 non-default rule in the channels. Detailed routing was started after it; its result is not in this
 record.
+
+Scan shift of the top after its tree (``make scan-shift-top SCAN_TOP_DB=build/top-r1/4_cts.odb``,
+with the routed tile of ``tile-r2`` as the tiles' netlist) passed 83 of 83: the top's chains 32
+and 33 (926 flops each, ``clk``) and 34 (85 flops, ``hclk``), and the 32 tile chains through
+their top buffers::
+
+    PASS chain32 returns its pattern after 926 cycles
+    PASS chain34 returns its pattern after 85 cycles, inverted
+    83 passed, 0 failed

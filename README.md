@@ -40,7 +40,7 @@ run `top-g8`). Later RTL changes need a reason from a report, a review or a fail
 | static IR drop | 0.6% tile, 1.8% top | tile 0.515%; top not measured | `tile-r2` |
 | idle and partial-load power | at most 15% and 40% of full load | 5.9% and 35.5% (development run: top netlist without wire parasitics) | `power-d1` |
 | DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top not routed | `tile-r2` |
-| scan shift, every chain | all chains shift | tile 4 chains, top 3 chains and the 32 tile chains through it: pass | `tile-r2`, `top-r1` |
+| scan shift, every chain | all chains shift | tile 4 chains on the routed tile; top 3 chains after its tree and the 32 tile chains through it: pass | `tile-r2`, `top-r1` |
 
 ## Design review findings
 
@@ -113,7 +113,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
+It passed in 17 minutes on a fresh clone of commit `8e2eab6`. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
 line and branch coverage of the RTL, the tile's flow through global placement with its
 constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on its
 synthesised netlist), and the four-state reset test with its bad input. Other targets:
