@@ -173,6 +173,15 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - idle 5.9%, partial 35.5% of full load
+   * - ``levels-d1``
+     - both
+     - flat timing on the top after its tree (estimated wires) and the routed tile
+     - -115.0 at SS
+     - -121,180
+     - -11.0 at FF
+     - n/a
+     - n/a
+     - insertion 678.2 ps, skew 159.8 ps
 
 Records
 -------
@@ -192,3 +201,5 @@ Records
 - ``top-g8.rst``: run ``top-g8``, with ``top-g8-congestion.png`` and ``top-g8-place.png``.
 - ``tile-r2.rst``: run ``tile-r2`` and its sign-off run, with ``tile-r2.png``.
 - ``power-d1.rst``: run ``power-d1``.
+- ``levels-d1.rst``: run ``levels-d1``.
+- ``top-r1.rst``: run ``top-r1``.

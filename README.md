@@ -32,11 +32,11 @@ run `top-g8`). Later RTL changes need a reason from a report, a review or a fail
 | tile size | about 25,000 cells | 24,953 synthesised; 36,754 routed, 7,644 of them hold buffers | `tile-r2` |
 | top size of its own | about 15,000 cells | 12,016 synthesised; 25,699 placed with 11,208 repeaters and 2,309 port buffers | `top-r1` |
 | tile utilisation | 52% | 54% placed; 65.8% routed | `tile-p2`, `tile-r2` |
-| SLVT share, both levels | at most 25% | tile 12.0% routed; the top uses none | `tile-r2` |
+| SLVT share, both levels | at most 25% | 10.96% of 322,210 cells: eight routed tiles at 12.0% and the top after its tree (28,178 cells, none SLVT) | `tile-r2`, `top-r1` |
 | top global route | no overflow | 2,275 (channels and the stage-2 links across tiles 2 to 5), from 37,165 | `top-r1`, `top-g7` |
-| hold at SS and FF, every mode | slack at least 0 | tile +5.2 ps at FF (sign-off); top +5.2 ps after repair at global route | `tile-r2`, `top-r1` |
-| clock insertion from the `clk` pin | at most 595 ps, late-derated | tile registers 549 to 592 ps at SS, SRAM pins up to 644 ps, midway between early and late: over the limit | `top-r1` |
-| skew across all tiles | at most 100 ps | not measured flat; 43 ps between the tiles' mean arrivals and 40.9 ps inside a tile at SS | `top-r1`, `tile-r2` |
+| hold at SS and FF, every mode | slack at least 0 | tile +5.2 ps at FF (sign-off); flat -11.0 ps at FF at 36 SRAM pins (top's wires estimated) | `tile-r2`, `levels-d1` |
+| clock insertion from the `clk` pin | at most 595 ps, late-derated | 678.2 ps at an SRAM pin, flat at SS (top's wires estimated) | `levels-d1` |
+| skew across all tiles | at most 100 ps | 159.8 ps flat at SS (top's wires estimated); 40.9 ps nominal inside a tile | `levels-d1`, `tile-r2` |
 | static IR drop | 0.6% tile, 1.8% top | tile 0.515%; top not measured | `tile-r2` |
 | idle and partial-load power | at most 15% and 40% of full load | 5.9% and 35.5% (development run: top netlist without wire parasitics) | `power-d1` |
 | DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top not routed | `tile-r2` |
@@ -56,7 +56,7 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
 | 6 | `rst_n` between edges accepts a request | `+test=core_reset` | pass |
 | 7 | channel escape at 156% | top global route | channels 1,379 overflow (`top-g8`) |
 | 8 | north band too small, repeaters unbudgeted | top global route, placed cell count | band clear in `top-g8` at 64 um |
-| 9 | skew budget without OCV | flat timing at SS | not yet run on a routed top |
+| 9 | skew budget without OCV | flat timing at SS | 159.8 ps against 100 on development inputs (`levels-d1`) |
 | 10 | tile utilisation | tile placement | 54% placed, 65.8% routed |
 | 11 | wake flops clocked at the root | `+test=wake`, top timing after the tree | wake paths pass after the tree (`top-r1`) |
 | 12 | asynchronous reset into core flops | `+test=core_reset`, sign-off crossings | pass |
@@ -66,7 +66,9 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
 
 - The top is not routed to GDS, so its detailed-route timing, IR drop, DRC, LVS and sign-off
   verdict are unmeasured, and the flat timing across both levels has run only on development
-  inputs. Its global route leaves 2,275 overflow in the channels where the links climb into the
+  inputs (the top after its tree with estimated wires, `levels-d1`): setup -115.0 ps at SS on the
+  links between tiles, hold -11.0 ps at FF at 36 SRAM pins, insertion 678.2 ps and skew 159.8 ps
+  against 595 and 100. Its global route leaves 2,275 overflow in the channels where the links climb into the
   north band and where stage-2 links cut across tiles 2 to 5.
 - The top's clock insertion misses 595 ps: the tree builder balances every tile pin plus the
   tile's insertion against the top's registers and pads the near branches with delay buffers to
