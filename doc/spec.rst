@@ -504,8 +504,9 @@ bands:
      - 92
      - tiles 0 to 7 from west to east, 12 um channels between them and at both ends
    * - north band
-     - 52
-     - the rest of the stage-2 and stage-3 links, the requester port wires to the north edge
+     - 64
+     - the rest of the stage-2 and stage-3 links in three strips of repeater rows, 8, 30 and 52 um
+       above the tiles, and the requester port wires to the north edge
 
 The outline is 8 x 92 + 9 x 12 = 844 um wide and 10 + 84 + 12 + 92 + 52 = 250 um high with a
 92 um tile. The top takes the tile's size from its abstract, so a tile of 99 x 96 um makes it
@@ -546,7 +547,9 @@ At 70% of their tracks the bands carry 2,459 wires, and the cut needs 2,432 (69.
 54% of a tile edge leave north and the rest leave south. The south routes can take at most
 0.7 x 1,617 = 1,132 wires, so at least 1,300 of the 2,432 (53.4%) must leave north. The top's global
 route at the first placement decides the north band's height, and its run record gives the
-figure.
+figure. The band was raised to 64 um (2,336 tracks, 57% for the 1,320 north wires), and its link
+repeaters stand in three strips of rows, chosen by bit, because with one strip every wire ran
+between repeaters at one height and the band overflowed there (runs ``top-g7`` and ``top-g8``).
 
 The links leave the tiles through the channels. A 12 um channel has 333 + 250 + 187 = 770
 vertical tracks on M3, M5 and M7, and the strips of its two tiles add 120 on M3 and 90 on M5, 980
