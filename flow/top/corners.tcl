@@ -25,6 +25,17 @@ proc top_open_corners {database tree_built} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# the same figures at the end of every stage
+proc top_figures {stage} {
+  top_clock_report $stage
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
+}
+
 # Mean clock arrival of the top's registers, of each tile's registers (its clk pin plus the
 # view's insertion) and of the SRAM clock pins, at each corner, in ps.
 proc top_clock_report {stage} {

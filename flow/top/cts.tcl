@@ -138,13 +138,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-top_clock_report "cts: after repair"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
+top_figures "cts: after repair"
 report_design_area
 
 write_db $::env(STAGE_OUTPUT)

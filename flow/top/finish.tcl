@@ -32,10 +32,4 @@ write_spef $final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $final.spef
 }
-top_clock_report "finish: extracted"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
+top_figures "finish: extracted"

@@ -5,21 +5,8 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis [get_pins -of_objects [get_cells {gen_bank*bist_mux.select_q*}] -filter "direction == output"]
 
-# layer adjustments as in the study of the placed top, which also holds the reasons
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4-M7 0.10
-set tile_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "monrovia_tile"} {
-    set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
-  }
-}
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set_global_routing_region_adjustment \
-  [list 0 [expr {double($tile_top) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -layer M2 -adjustment 0.90
+source flow/top/routing.tcl
+top_routing_adjustments
 
 # A round of rip-up takes about five minutes here and 50 rounds took overflow down by a fifth in
 # five rounds on the first trial, so the routes keep what three rounds leave for the detailed
@@ -46,13 +33,7 @@ global_connect
 global_route -end_incremental -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].repaired.rpt
 
 estimate_parasitics -global_routing
-top_clock_report "grt: repaired"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
+top_figures "grt: repaired"
 check_antennas
 
 write_guides [file rootname $::env(STAGE_OUTPUT)].guide

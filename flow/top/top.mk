@@ -49,7 +49,7 @@ top-place: top-pdn
 	  $(call TOP_STAGE,3_pdn.odb,4_place.odb,place.tcl)
 
 top-grt: top-place
-	$(TOP_STAMPED) $(TOP_BUILD)/5_grt.odb $(TOP_BUILD)/4_place.odb $(TOP_TILE) flow/top/grt.tcl \
+	$(TOP_STAMPED) $(TOP_BUILD)/5_grt.odb $(TOP_BUILD)/4_place.odb $(TOP_TILE) flow/top/grt.tcl flow/top/routing.tcl \
 	  $(TOP_TCL) $(TOP_SDC) -- \
 	  $(call TOP_STAGE,4_place.odb,5_grt.odb,grt.tcl)
 
@@ -83,7 +83,7 @@ ci-top-early: top-check-floorplan
 	signoff run signoff/monrovia.toml --early $(TOP_BUILD)/4_place.odb
 
 # back end: clock tree, global and detailed route, fill and extraction, GDS
-TOP_LATE_TCL := flow/common/asap7.tcl flow/common/checks.tcl flow/top/corners.tcl
+TOP_LATE_TCL := flow/common/asap7.tcl flow/common/checks.tcl flow/top/corners.tcl flow/top/routing.tcl
 TOP_TILE_VIEWS := $(TOP_TILE) $(TILE_VIEWS)/monrovia_tile_FF.lib
 TOP_TILE_GDS ?= $(TILE_VIEWS)/$(TILE_FINAL).gds
 TOP_ROUTER = $(subst TOP_THREADS=4,TOP_THREADS=8,$(TOP_ENV)) STAGE_INPUT=$(TOP_BUILD)/$(1) STAGE_OUTPUT=$(TOP_BUILD)/$(2) \
