@@ -74,8 +74,18 @@ corner, and its branches mix wire and cell delay differently. The 25 ps planned 
 holds at FF only. Detailed routing did not get faster with the new layer adjustments (107 against
 95 minutes), although its first pass ended with fewer violations.
 
-Not done in this run: the ECO stage for the twelve gates; the top has not yet been timed on these
-views.
+ECO stage. ``make tile-eco`` (``flow/tile/eco.tcl``) on this tile resized the twelve failing
+gates to ``ICGx5`` in SLVT with a buffer ahead of each clock pin, repaired setup and hold (8
+cells resized, 4 hold buffers) and legalised only the 36 changed cells. Its first run stopped in
+detailed route on a pin that it had not touched::
+
+    [ERROR DRT-1231] Pin request_stage2.straight_queue.g_entry\[1\].stored\[103\]$_DFF_P_/SI does not have access point
+
+The stage then routed again the nets of every cell within 2 um of a changed one (3,238 nets) and,
+on that error, the nets around the named pin (166). The same pin stopped it again, so the cause is
+the placement of a new cell beside the flop, not its wires; the stage now pads the new and
+resized cells by a site on each side. That version had not finished when this record was
+written, and the ECO's timing is not measured.
 
 Scan shift on the routed tile (``make scan-shift-tile SCAN_DB=build/monrovia_tile/6_final.odb``)
 passed 13 of 13: four chains of 1,976 to 1,977 flops traced from the netlist, every one of the

@@ -75,8 +75,9 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
   the farthest (about 200 of them), so the tile registers sit near 570 ps and the SRAM pins up to
   644 ps at SS before derating. The spread inside a tile is 40.9 ps at SS against 25 planned,
   though 22.9 ps at FF.
-- The tile misses setup by 13.1 ps at twelve clock-gate enables behind `r1_in_flit`; the ECO stage
-  that resizes those gates and delays their clock has not yet given a measured result.
+- The tile misses setup by 13.1 ps at twelve clock-gate enables behind `r1_in_flit`. The ECO stage
+  that resizes those gates and delays their clock stopped twice in detailed route on a scan pin
+  beside a new cell (DRT-1231); its padded version has not given a result (`runs/tile-r2.rst`).
 - The 7,644 hold buffers that make the tile's shift paths pass at FF take its utilisation to 66%.
 - The power ratios come from a development run whose top netlist is the first clock-tree trial
   (before the hash copies) without its wire parasitics; the partial ratio has 4.5 points of margin.
