@@ -57,3 +57,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# rst_n is held released through shift (the scan shift simulation drives it high) and, with the
+# reset synchroniser bypassed, reaches the flops' asynchronous resets directly; as in func it is
+# taken as an asynchronous input: a bound of one scan period and no hold or removal check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

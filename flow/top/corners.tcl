@@ -16,13 +16,38 @@ proc top_open_corners {database tree_built} {
     read_liberty -corner $scene $asap7_platform/lib/NLDM/fakeram_256x128.lib
     read_liberty -corner $scene $::env(TILE_VIEWS)/monrovia_tile_$corner.lib
   }
+  # SLVT cells in the database (a trunk built with TOP_CLOCK_TRUNK, or an ECO) are timed with
+  # their own views; repair keeps to the flavours of TOP_VT.
+  set ::top_slvt_read 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      top_read_slvt
+      break
+    }
+  }
   set ::clock_tree_built $tree_built
   read_sdc_strict constraints/monrovia_func.sdc
   set_dont_use [asap7_dont_use]
+  set_dont_use [get_lib_cells -quiet *_ASAP7_75t_SL]
   asap7_parasitics
   set_wire_rc -signal -layers {M4 M5}
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# the SLVT cells' LEF, unless the database holds it already, and their views at both corners
+proc top_read_slvt {} {
+  global asap7_platform
+  if {$::top_slvt_read} return
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library $asap7_platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
+  foreach {corner scene} {SS slow FF fast} {
+    foreach file [asap7_liberty_files $corner SLVT] {
+      read_liberty -corner $scene $file
+    }
+  }
+  set ::top_slvt_read 1
 }
 
 # the same figures at the end of every stage

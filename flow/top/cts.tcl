@@ -6,16 +6,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # With TOP_CLOCK_TRUNK set, a trunk of SLVT buffers is built by hand from clk to the tile
 # gates (flow/top/trunk.tcl): in LVT it reached the tile pins 25 to 45 ps later than the
-# 300 ps that the insertion limit leaves. The later stages read only the flavours of TOP_VT,
-# so they do not time these cells yet.
+# 300 ps that the insertion limit leaves. The later stages read the SLVT views when the
+# database holds SLVT cells (flow/top/corners.tcl).
 set trunk [expr {[info exists ::env(TOP_CLOCK_TRUNK)] && $::env(TOP_CLOCK_TRUNK)}]
 if {$trunk} {
-  read_lef -library $asap7_platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  foreach {corner scene} {SS slow FF fast} {
-    foreach file [asap7_liberty_files $corner SLVT] {
-      read_liberty -corner $scene $file
-    }
-  }
+  top_read_slvt
 }
 
 # The flow frees the test pins and the BIST selects, as in placement.
@@ -150,7 +145,7 @@ report_worst_slack -min
 
 # setup, then hold with the test pins free so that the shift paths are repaired too
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use [asap7_dont_use]
 

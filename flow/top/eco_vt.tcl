@@ -9,12 +9,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # the top is built in RVT and LVT; the SLVT cells are read for the swap
-read_lef -library $asap7_platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach {corner scene} {SS slow FF fast} {
-  foreach file [asap7_liberty_files $corner SLVT] {
-    read_liberty -corner $scene $file
-  }
-}
+top_read_slvt
 set spef [file rootname $::env(STAGE_INPUT)].spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef

@@ -21,9 +21,12 @@ report_tns
 report_worst_slack -min
 
 # repair on the routes' parasitics
-repair_design
+# The detailed route detours some of these wires, and extraction reads them longer: run
+# top-r3 left 153 repeater inputs over the 320 ps slew limit at SS (worst 426 ps), which a
+# repair to the limit itself at this stage had passed. Slew and load are repaired with margins.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use [asap7_dont_use]
 global_route -start_incremental
