@@ -47,6 +47,9 @@ proc top_read_slvt {} {
       read_liberty -corner $scene $file
     }
   }
+  # Repair keeps to the flavours of TOP_VT: run top-r4 read these views before its clock tree
+  # was repaired without this line, and repair there took SLVT buffers.
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set ::top_slvt_read 1
 }
 
