@@ -150,3 +150,39 @@ markers that the console lists lie in the bank row near the centre (x = 420 to 5
 reported ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
 ``levels``. Their figures are not known, and the run has no verdict.
 
+
+The items that run had not reached were run alone on the same layout in the next session, with
+the shift-mode SDC of commit ``203acc9`` (``rst_n`` taken as an asynchronous input, as in func)::
+
+    signoff run signoff/monrovia.toml -D top=build/top-r3 \
+      --only routing,ir,clocks,sdc,constrained,exceptions,levels,slack -j 4 --out build/signoff/rest-r3
+
+``sdc``, ``constrained`` and ``exceptions`` pass (each failed only on its stale pending row).
+``slack`` keeps the misses above except the two from ``rst_n`` in shift, which are gone with the
+new SDC. What else fails::
+
+    OPEN  clocks       15 of 24 items passed, 6330 s
+            fail port_skew/func/SS/clk: 0.052762 ns (at most 0.04715), gen_port_reset[4].port_reset_synchroniser/stage_q[1]$_DFF_PN0_/CLK at 0.7045, mean 0.6517; 1 of 20 port registers over
+            fail slew/func/TT: 87.377 ps (at most 60), gen_port_reset[0].port_reset_synchroniser/stage_q[0]$_DFF_PN0_/CLK; 46 of 1955 pins over
+    OPEN  ir           0 of 2 items passed, 7136 s
+            fail drop/VDD: 3.0501 % (at most 1.8), 21.4 mV at wire5234 (286.956, 93.69)
+            fail drop/VSS: 3.216 % (at most 1.8), 22.5 mV at link_3569 (457.596, 254.88)
+            note: static, with ideal supplies: VDD at the 270 points of power.sources; VSS at the 270 points of power.sources
+
+Both clock misses are on the net of the port reset synchronisers, which the stock tree leaves
+out (``port_reset_clk``) and which is buffered after it: its 16 flops get the clock late and
+slowly. The IR drop is local. Of the 1,883,110 VDD terminals in ``ir/VDD.voltage.csv``, 383 lie
+over 1.8%; the worst sit in two clumps: the tree's delay buffers and a BIST multiplexer's root
+buffer in the row just below tile 2 (x = 285 to 288 um, y = 93.7 um), and link repeaters in the
+strip on the north edge (x = 678 um, y = 255.2 um). Of the 80 squares of 50 um that hold
+cells, 8 have a terminal over 1.8%; the median of the squares' worst drop is 7.6 mV (1.1%). Cells there hang on the M1 and M2 rails between M7 straps 10.8 um apart, with no
+strap on M3 to M6 between.
+
+``routing`` reads the router's remaining violations from the layout (4 of 39 items pass: cut
+shorts on V2 to V6, cut spacing on V3 to V6 and end-of-line keep-out on M2 to M4 lead), and
+``levels`` passes, the tile having signed off. With these, every item of the top's sign-off has
+reported on ``top-r3``::
+
+    SIGNOFF FAIL monrovia (not signed off): 0 passed; failed: sdc, constrained, exceptions, levels; open: routing, ir, slack, clocks; not run: ...
+
+(the four failed items failed only on their stale pending rows, which were then removed).

@@ -1,0 +1,86 @@
+Top: on the routed tile's views, stock tree against a hand-built trunk (run top-r4)
+====================================================================================
+
+Run ``top-r4`` built the top again from the synthesised netlist of ``top-r3`` (the same
+``1_synth.v`` and floorplan, byte for byte) on the routed tile's final views of run ``tile-r3``
+(``7_eco``, each corner written in a session of its own), copied to ``build/tile-views-r3`` so
+that no later tile run restarts the top. From commit ``203acc9``, after the placement that both
+share, the stock clock tree and the trunk of ``TOP_CLOCK_TRUNK=1`` were each taken through global
+route side by side, in two checkouts of that commit::
+
+    make top-groute TILE_VIEWS=build/tile-views-r3 TOP_TILE_GDS=build/tile-views-r3/7_eco.gds \
+      TOP_ECO_VIEWS=build/tile-views-r3                      # stock tree
+    make top-groute TILE_VIEWS=build/tile-views-r3 TOP_TILE_GDS=build/tile-views-r3/7_eco.gds \
+      TOP_ECO_VIEWS=build/tile-views-r3 TOP_CLOCK_TRUNK=1    # trunk
+
+Changes against ``top-r3`` besides the views: repair at global route works to slew and load
+margins of 20% and 10% (``top-r3`` left 153 repeater inputs over the slew limit after its
+route), and the later stages read the SLVT views when the database holds SLVT cells, which the
+trunk needs.
+
+Placement (shared)
+------------------
+
+Setup +0.08 ps, TNS 0 (wires on M4 and M5, ideal clocks), against -13.4 ps on the clocked tile's
+views of ``top-r3``; 1,339 buffers from repair; 101,564 um2, 43% of the core.
+
+Clock tree and global route, by variant
+---------------------------------------
+
+Clock arrivals at SS from the stage logs (``cts: after repair``, ``grt: repaired``); a tile's
+registers are its ``clk`` pin plus the view's 213.7 ps inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - stock tree
+     - trunk (``TOP_CLOCK_TRUNK=1``)
+   * - clock tree, after repair: setup WNS, TNS (ps)
+     - -70.3, -3,446
+     - -24.2, -301
+   * - clock tree, after repair: hold WNS, TNS at FF (ps)
+     - +0.68, 0
+     - -3.29, -11.8
+   * - clock tree: hold buffers
+     - 2,560
+     - 1,084 (and 77 padding buffers in the tree)
+   * - global route, before repair: setup WNS, TNS; hold WNS
+     - -156.2, -10,152; -17.8
+     - -171.6, -7,132; -46.5
+   * - global route, after repair: setup WNS, TNS (ps)
+     - -81.7, -1,481
+     - -77.3, -15,580
+   * - global route, after repair: hold WNS, TNS at FF (ps)
+     - -0.84, -0.84
+     - -8.5, -32.5 (tile ``req_addr`` inputs from the ports)
+   * - global route: slew buffers, hold buffers
+     - 724, 88
+     - 774, 383
+   * - overflow after repair
+     - 2,296
+     - 2,272
+   * - tile registers at SS (ps)
+     - 551.5 to 591.4 (tile pins 40 ps apart)
+     - 483.8 to 501.4 (tile pins 17.6 ps apart)
+   * - top registers at SS (ps)
+     - 547.0 to 674.8
+     - 451.5 to 529.7
+   * - SRAM clock pins at SS (ps)
+     - 613.2 to 679.0
+     - 451.9 to 476.0
+
+The trunk meets the plan's 20 ps between tile pins and puts the tile pins about 75 ps nearer
+``clk``, with a setup WNS 4 ps better; its TNS is ten times the stock tree's and its hold misses
+at global route are not repaired (RSZ-0064). The trunk was taken on to detailed route, since
+the insertion and the spread between tile pins are figures that the clock checks judge and that
+no later stage can mend, while setup and hold have the ECO.
+
+Two faults of the trunk variant, found in these logs and kept in this run:
+
+- The SLVT views were read before the tree's repair in ``flow/top/cts.tcl`` and were not marked
+  don't-use there, so that repair used SLVT buffers (``input1160``, ``wire3643`` and others on
+  the ``rst_n`` net). Commit ``891e5dd`` marks them don't-use once read.
+- The padding that brings the top registers and the counters' gates to the tile registers'
+  mean is a chain of single BUFx4 cells (13 in a row ahead of ``clock_top_gates``, the
+  counters' gate branch), sized at SS only.
