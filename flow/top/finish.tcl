@@ -10,9 +10,14 @@ foreach net [$block getNets] {
   }
 }
 
-# fill every gap in the rows
+# fill every gap in the rows; the placer wants fillers of every implant in the rows, SLVT too
+# when the database holds SLVT cells (DPL-0050 otherwise)
+set flavours $::env(TOP_VT)
+if {$::top_slvt_read} {
+  lappend flavours SLVT
+}
 set fillers {}
-foreach flavour $::env(TOP_VT) {
+foreach flavour $flavours {
   set tag [asap7_tag $flavour]
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
