@@ -255,6 +255,26 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - 165.1 mW full; idle 5.0%, partial 32.0%
+   * - ``top-r4``
+     - top
+     - on the routed tile's views: stock tree and hand-built trunk to global route, the trunk
+       to GDS with two detailed-route passes and its ECO; sign-off run
+     - +0.08 placed; at global route after repair -81.7 (stock), -77.3 (trunk); -117.1 routed
+       and after the ECO
+     - 0, -1,481 (stock), -15,580 (trunk), -18,953, -5,020
+     - -0.84 (stock), -8.5 (trunk) at global route; -32.3 after the ECO
+     - 2,296 (stock), 2,272 (trunk)
+     - 3,218 router violations
+     - 28,116 cells without fill and taps
+   * - ``levels-r4``
+     - both
+     - flat timing and SLVT share on the top's ``7_eco`` of ``top-r4`` and the tile's ``7_eco``
+     - -151.4 at SS
+     - -258,387
+     - +13.5 at SS, +6.4 at FF
+     - n/a
+     - n/a
+     - insertion 598.0 ps, skew 142.5 ps; SLVT 12.15%
 
 Records
 -------
@@ -291,3 +311,6 @@ Records
   sign-off run.
 - ``levels-r3.rst``: run ``levels-r3``.
 - ``power-r3.rst``: run ``power-r3``.
+- ``top-r4.rst``: run ``top-r4``, the top on the routed tile's views, stock tree against trunk to
+  global route, the trunk to GDS, its ECO and sign-off run, with ``top-r4.png``.
+- ``levels-r4.rst``: run ``levels-r4``.

@@ -84,3 +84,58 @@ Two faults of the trunk variant, found in these logs and kept in this run:
 - The padding that brings the top registers and the counters' gates to the tile registers'
   mean is a chain of single BUFx4 cells (13 in a row ahead of ``clock_top_gates``, the
   counters' gate branch), sized at SS only.
+
+Detailed route, finish and ECO (trunk)
+--------------------------------------
+
+::
+
+    make top-eco TILE_VIEWS=build/tile-views-r3 TOP_TILE_GDS=build/tile-views-r3/7_eco.gds \
+      TOP_ECO_VIEWS=build/tile-views-r3 TOP_CLOCK_TRUNK=1 TOP_ROUTE_THREADS=14 TOP_DROUTE_END_ITER=1
+
+Detailed route ran two passes at 14 threads: 27,977 violations after the first (52 minutes) and
+3,218 after the second (59 minutes), against 26,759 and 3,604 on ``top-r3``; 2,912,195 um of wire
+and 723,466 vias; peak 23.7 GB. By where they lie (``5_2_route.drc.rpt``): 1,403 in the tile row,
+1,212 in the bank row and 603 in the north band. By layer after the second pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    159      0    444      0    206      0     42      0
+    EOL                  0     22      0     20      0    105      0     43      0     14      0      5
+    Metal Spacing        6     19      0     63      0    114      0     94      0     32      0      8
+    Recheck              3     50      0     24      0      2      0      0      0      2      0      2
+    Short                0     83      4    375      0    160      6     56      0    145      2      7
+    eolKeepOut           0    129      0     67      0    384      0    177      0    129      0     15
+
+The finish stage stopped first with DPL-0050 (no filler for the SLVT implant, which the trunk's
+cells bring); with the SLVT fillers added (``flow/top/finish.tcl``, commit ``d455f0b``, copied
+into the run's checkout of ``203acc9`` alone so that no earlier stage restarted) it placed
+1,838,742 fillers. So this run is commit ``203acc9`` with the ``finish.tcl`` of ``d455f0b``; a
+rebuild from ``d455f0b`` also takes the don't-use line of ``891e5dd`` and so a different repair
+after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS (ps)
+     - hold WNS, TNS at FF (ps)
+     - clock at SS (ps)
+   * - finish, extracted
+     - -117.1, -18,953
+     - -33.1, -1,477
+     - tile registers 506.1 to 528.7 (tile pins 22.6 ps apart); top registers 457.7 to 552.2;
+       SRAM pins 472.0 to 501.1
+   * - ECO by threshold voltage, extracted again
+     - -117.1, -5,020
+     - -32.3, -1,278
+     - unchanged
+
+The ECO took 2,182 cells to SLVT in its first round and found none more in its second, and
+took 51 cells on hold paths to RVT (5 kept for setup). The worst setup paths are the stage-3
+links between tiles (``gen_tile[7].tile/s3_in_flit[152]``, -117.1 ps); the worst hold paths are
+the port inputs into the tiles (``req_addr`` into ``gen_tile[4]`` and ``gen_tile[5]``, -33.1 ps
+at FF). The latter follow from the padding: sized at SS, it brings the top registers to the
+tile registers' mean there (511.3 against 506 to 529 ps), but at FF the top registers' mean is
+311.6 ps against 346 to 368 ps at the tiles, and the port budgets count from the registers' mean
+arrival, so a port input reaches a tile up to 55 ps before that tile's clock. Padding with the
+tiles' own mix of cells, or to both corners, is the change that this points to; it was not tried.

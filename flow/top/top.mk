@@ -97,9 +97,10 @@ TOP_DROUTER = $(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ROUTE_THREADS),$(TOP_ENV))
 
 .PHONY: top-cts top-groute top-route top-finish top-picture-route
 
-# TOP_CLOCK_TRUNK=1 builds a trunk of SLVT buffers from clk to the tile gates by hand and
-# hands the builder only the nets below it (flow/top/trunk.tcl)
-TOP_CLOCK_TRUNK ?= 0
+# TOP_CLOCK_TRUNK=1 (the default since run top-r4) builds a trunk of SLVT buffers from clk to
+# the tile gates by hand and hands the builder only the nets below it (flow/top/trunk.tcl);
+# 0 gives the builder's own tree from clk
+TOP_CLOCK_TRUNK ?= 1
 top-cts: top-place
 	$(TOP_STAMPED) $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_place.odb $(TOP_TILE_VIEWS) flow/top/cts.tcl \
 	  flow/top/trunk.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
