@@ -275,6 +275,15 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - insertion 598.0 ps, skew 142.5 ps; SLVT 12.15%
+   * - ``power-r4``
+     - both
+     - power of the three workloads on ``top-r4`` and ``tile-r3``, both levels extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 164.1 mW full; idle 4.7%, partial 31.4%
 
 Records
 -------
@@ -314,3 +323,4 @@ Records
 - ``top-r4.rst``: run ``top-r4``, the top on the routed tile's views, stock tree against trunk to
   global route, the trunk to GDS, its ECO and sign-off run, with ``top-r4.png``.
 - ``levels-r4.rst``: run ``levels-r4``.
+- ``power-r4.rst``: run ``power-r4``.
