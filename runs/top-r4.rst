@@ -139,3 +139,41 @@ tile registers' mean there (511.3 against 506 to 529 ps), but at FF the top regi
 311.6 ps against 346 to 368 ps at the tiles, and the port budgets count from the registers' mean
 arrival, so a port input reaches a tile up to 55 ps before that tile's clock. Padding with the
 tiles' own mix of cells, or to both corners, is the change that this points to; it was not tried.
+
+Project checks and sign-off
+---------------------------
+
+On ``7_eco``: scan shift at the top 83 passed, 0 failed (1,937 scan flops, the 32 tile chains
+through the top); ``make wells-top`` 0 of 4,273 n-wells untied, ``make wells-top-bad`` 1,416 as
+it must; flat timing in ``runs/levels-r4.rst``, power in ``runs/power-r4.rst``.
+
+``signoff run signoff/monrovia.toml -j 11 --record`` started at 22:29 on this layout (build
+linked as ``build/monrovia``); its console lines up to the close of the round are in
+``top-r4-signoff.txt``. Passed: lock, size, structure, design, equiv, bench, coverage, gatesim,
+rtl, mutants, crossings, placement, grid, power, macros, parasitics, corners. What fails::
+
+    OPEN  lvs          5 of 7 items passed, 2569 s
+            fail wells: 1392 n-wells reach no tap (fill every row): ...
+            fail shorts: 166 shorts: VDD to VSS to _00044_ to _00307_, ...
+    OPEN  drc          3 of 14 items passed, 3728 s
+            fail rule/M4.S.2: 70 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/V4.S.1-2-3: 154 of 'Min. spacing between V4 : 33nm' ...
+            fail rule/V6.S.1-2-3: 21 of 'Min. spacing between V6 : 45nm' ... (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+    OPEN  ir           0 of 2 items passed, 5251 s
+            fail drop/VDD: 3.1683 % (at most 1.8), 22.2 mV at link_6955 (436.644, 255.15)
+            fail drop/VSS: 3.4183 % (at most 1.8), 23.9 mV at link_3569 (457.596, 254.88)
+    OPEN  electrical   10 of 19 items passed, 5762 s
+            fail slew/func/SS: 113 pins over; worst link_4893/A 0.4724 ns (at most 0.32), link_7017/A 0.412 ns (at most 0.32)
+    OPEN  slack        58 of 63 items passed, 5762 s
+            fail setup/func/SS: -0.11713 ns (at least 0), gen_tile[3].tile/s3_out_flit[152] to gen_tile[7].tile/s3_in_flit[152]; 183 of 16636 endpoints miss
+            fail hold/func/FF: -0.013836 ns (at least 0), req_addr[69] to gen_tile[5].tile/req_addr[9]; 40 of 16627 endpoints miss
+
+The ``lvs`` wells item, tried again with signoff 1.6d, still counts only the top's own tap
+cells (its ``tool:`` row). The slew margin at global route took the slew misses at SS from 153
+to 113, not to none: the worst input now reads 472 ps, on a link repeater whose route the
+detailed router lengthened; the cause on each was not examined. The drc note on V6 points at
+the grid's via arrays; its 21 markers lie in the bank row near the centre, as most of the
+others, and were not traced to the grid or the router. Hold at the sign-off command's FF corner
+(-13.8 ps, 40 endpoints) is smaller than the flow's figure (-32.3 ps), on the same port inputs.
+When the round closed, 98 minutes in, the run had not reported ``routing``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions`` and ``levels``, and had no verdict.
