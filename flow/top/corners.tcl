@@ -2,6 +2,7 @@
 # repair sees setup and hold where sign-off does, with the tile's view of each corner.
 source flow/common/asap7.tcl
 source flow/common/checks.tcl
+source flow/top/routing.tcl
 set_thread_count $::env(TOP_THREADS)
 
 proc top_open_corners {database tree_built} {
@@ -32,7 +33,7 @@ proc top_open_corners {database tree_built} {
   asap7_parasitics
   set_wire_rc -signal -layers {M4 M5}
   set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  top_routing_layers
 }
 
 # the SLVT cells' LEF, unless the database holds it already, and their views at both corners

@@ -5,7 +5,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis [get_pins -of_objects [get_cells {gen_bank*bist_mux.select_q*}] -filter "direction == output"]
 
-source flow/top/routing.tcl
 top_routing_adjustments
 
 # A round of rip-up takes about five minutes here and 50 rounds took overflow down by a fifth in

@@ -2,8 +2,7 @@ source flow/top/open.tcl
 set block [ord::get_db_block]
 
 # signals on M2 to M7; M8 and M9 carry only the supply mesh, M1 only cell pins
-set_routing_layers -signal M2-M7 -clock M4-M7
-source flow/top/routing.tcl
+top_routing_layers
 top_routing_adjustments
 
 # Resistance-aware layer assignment keeps long nets off the resistive low layers where it can.

@@ -1,7 +1,7 @@
 # Worst setup paths in func at SS, each split into cell and wire delay and sorted by kind:
 # links (tile to tile), bank buses, port paths and top logic.
 source flow/top/open.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+top_routing_layers
 if {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {

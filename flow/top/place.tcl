@@ -5,7 +5,7 @@ set_dont_use [asap7_dont_use]
 # test enable. The flow frees the test pins and the BIST selects; sign-off's modes hold them.
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis [get_pins -of_objects [get_cells {gen_bank*bist_mux.select_q*}] -filter "direction == output"]
-set_routing_layers -signal M2-M7 -clock M4-M7
+top_routing_layers
 
 # top logic around fixed tiles and SRAMs
 set block [ord::get_db_block]

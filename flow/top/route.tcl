@@ -11,8 +11,8 @@ set passes {}
 if {$::env(TOP_DROUTE_END_ITER) ne ""} {
   set passes [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
 }
-detailed_route -verbose 1 -output_drc [file rootname $::env(STAGE_OUTPUT)].drc.rpt -drc_report_iter_step 1 \
-  {*}$passes
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+  -output_drc [file rootname $::env(STAGE_OUTPUT)].drc.rpt -drc_report_iter_step 1 {*}$passes
 check_antennas
 
 write_db $::env(STAGE_OUTPUT)

@@ -13,7 +13,8 @@ TOP_RTL := $(addprefix rtl/, spx_pkg.sv spx_clock_gate.sv spx_sync.sv spx_reset_
   spx_bist_mux.sv spx_mbist.sv spx_counters.sv spx_clock_ctrl.sv spx_cfg_ctrl.sv spx_ahb_slave.sv monrovia.sv)
 TOP_SDC := constraints/monrovia_func.sdc constraints/monrovia_shift.sdc constraints/monrovia_bist.sdc
 TOP_TILE := $(TILE_VIEWS)/monrovia_tile.lef $(TILE_VIEWS)/monrovia_tile_SS.lib
-TOP_TCL := flow/common/asap7.tcl flow/top/libraries.tcl flow/top/open.tcl flow/top/scan.tcl flow/tile/scan.tcl
+TOP_TCL := flow/common/asap7.tcl flow/top/libraries.tcl flow/top/open.tcl flow/top/routing.tcl flow/top/scan.tcl \
+  flow/tile/scan.tcl
 TOP_STAMPED := flow/common/stamped.sh
 TOP_ENV = env TILE_VIEWS=$(TILE_VIEWS) TOP_VT="$(TOP_VT)" TOP_THREADS=4 TOP_NORTH_BAND=$(TOP_NORTH_BAND) \
   TOP_STRIP_Y="$(TOP_STRIP_Y)" TOP_STRIP_HEIGHT=$(TOP_STRIP_HEIGHT) TOP_REPEATER=$(TOP_REPEATER) \

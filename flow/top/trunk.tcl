@@ -112,7 +112,11 @@ foreach index [lsort -integer [dict keys $tile_pins]] {
   lappend tap_nets [[$bist_root findITerm Y] getNet]
 }
 
-# top registers and the counters' gates on two branches of the root
+# top registers and the counters' gates on the trunk's last level
+# Hung on the root, their branches ran on LVT cells alone, and balanced to the tile registers at
+# SS they came 45 ps early at FF (run top-r4), since the tiles see the clock through the SLVT
+# trunk, which slows less from FF to SS. Each sink now hangs on the nearest of the four nodes
+# that feed the tile gates, so that both share the trunk.
 set top_registers {}
 set counter_gates {}
 foreach iterm [$clock_net getITerms] {
@@ -125,30 +129,55 @@ foreach iterm [$clock_net getITerms] {
     lappend top_registers $iterm
   }
 }
+set node_x [lmap node $level_drivers {lindex [pin_centre [$node findITerm Y]] 0}]
+set node_taps [dict create]
 set top_roots {}
 foreach {name sinks} [list clock_top_registers $top_registers clock_top_gates $counter_gates] {
-  set xs {}
-  set ys {}
+  set groups [dict create]
   foreach iterm $sinks {
-    lassign [pin_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
+    set x [lindex [pin_centre $iterm] 0]
+    set nearest 0
+    for {set k 1} {$k < [llength $node_x]} {incr k} {
+      if {abs($x - [lindex $node_x $k]) < abs($x - [lindex $node_x $nearest])} {
+        set nearest $k
+      }
+    }
+    dict lappend groups $nearest $iterm
   }
-  set branch [clock_buffer $name BUFx12f_ASAP7_75t_L [mean $xs] [mean $ys]]
-  [$branch findITerm A] connect [[$root findITerm Y] getNet]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect [[$branch findITerm Y] getNet]
+  dict for {k group} $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    # a tap buffer beside the node keeps the branch's wire off the tile gates' net, which
+    # otherwise reached tiles 3 and 4 up to 26 ps after the outer tiles
+    if {![dict exists $node_taps $k]} {
+      set node [lindex $level_drivers $k]
+      lassign [$node getLocation] x y
+      set tap [clock_buffer clock_top_tap_$k $trunk_master [expr {double($x) + [[$node getMaster] getWidth]}] $y]
+      [$tap findITerm A] connect [[$node findITerm Y] getNet]
+      lappend trunk_nets [[$tap findITerm Y] getNet]
+      dict set node_taps $k $tap
+    }
+    set branch [clock_buffer ${name}_$k BUFx12f_ASAP7_75t_L [mean $xs] [mean $ys]]
+    [$branch findITerm A] connect [[[dict get $node_taps $k] findITerm Y] getNet]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect [[$branch findITerm Y] getNet]
+    }
+    lappend top_roots $branch
+    lappend tap_nets [[$branch findITerm Y] getNet]
   }
-  lappend top_roots $branch
-  lappend tap_nets [[$branch findITerm Y] getNet]
 }
 foreach iterm $counter_gates {
   lappend tap_nets [[[$iterm getInst] findITerm GCLK] getNet]
 }
 lappend tap_nets [[$block findBTerm hclk] getNet] $port_clock
 puts "cts: trunk of [expr {[llength $trunk_nets] - 1}] buffers to 8 tile gates,\
-  [llength $top_registers] top registers and [llength $counter_gates] counter gates on the root"
+  [llength $top_registers] top registers and [llength $counter_gates] counter gates on [llength $top_roots] branches"
 
 global_connect
 detailed_placement
@@ -227,11 +256,14 @@ set branches [concat $bist_roots $top_roots [list $port_root]]
 foreach branch $branches {
   dict set step $branch 20.0
 }
-foreach round {1 2 3} {
+# Every branch is measured before any gets a buffer: a new buffer on a trunk node's net drops
+# that net's parasitics until they are estimated again, which made the other branches on the
+# node read up to 86 ps early.
+foreach round {1 2 3 4 5 6} {
   set added 0
   set before {}
-  foreach branch $branches {
-    set arrival [mean_arrival [branch_sinks $branch]]
+  set arrivals [lmap branch $branches {mean_arrival [branch_sinks $branch]}]
+  foreach branch $branches arrival $arrivals {
     set count [expr {int(floor(($target - $arrival) / [dict get $step $branch] + 0.5))}]
     if {$round == 1} {
       set count [expr {min($count, 1)}]
@@ -243,6 +275,7 @@ foreach round {1 2 3} {
       lappend before $branch $arrival $count
       incr added $count
     }
+    puts [format "cts: round %d, %s at %.1f ps, %d buffers" $round [$branch getName] $arrival $count]
   }
   estimate_parasitics -placement
   puts [format "cts: padding round %d, %d buffers, target %.1f ps" $round $added $target]
@@ -253,6 +286,16 @@ foreach round {1 2 3} {
   }
 }
 puts "cts: $pad_count padding buffers"
+
+# balance at the fast corner, for the record
+set tile_sinks [lmap pin [dict values $tile_pins] {sta::find_pin [$pin getName]}]
+sta::worst_slack_cmd max
+set fast_target [expr {[mean [lmap pin $tile_sinks {top_arrival $pin fast}]] + [top_view_insertion fast]}]
+foreach branch $branches {
+  set sinks [branch_sinks $branch]
+  puts [format "cts: %s, %d sinks, slow %.1f ps against %.1f, fast %.1f ps against %.1f" [$branch getName] \
+    [llength $sinks] [mean_arrival $sinks] $target [mean [lmap pin $sinks {top_arrival $pin fast}]] $fast_target]
+}
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 
 global_connect
