@@ -11,8 +11,10 @@ set passes {}
 if {$::env(TOP_DROUTE_END_ITER) ne ""} {
   set passes [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
 }
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-  -output_drc [file rootname $::env(STAGE_OUTPUT)].drc.rpt -drc_report_iter_step 1 {*}$passes
+# the global router's M8 had no capacity; the detailed router ends at M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -verbose 1 -output_drc [file rootname $::env(STAGE_OUTPUT)].drc.rpt -drc_report_iter_step 1 \
+  {*}$passes
 check_antennas
 
 write_db $::env(STAGE_OUTPUT)
