@@ -284,6 +284,36 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - 164.1 mW full; idle 4.7%, partial 31.4%
+   * - ``top-r5``
+     - top
+     - on the routed tile's views: M7 open over the tiles at global route, M7 straps 5.4 um
+       apart, top registers on the trunk's last level; to GDS with six detailed-route passes
+       and its ECO; sign-off run
+     - +0.08 placed; -48.9 after the tree; -65.7 at global route after repair; -143.0 routed,
+       -113.7 after the ECO
+     - 0, -1,222, -735, -30,765, -4,990
+     - +9.66 after the tree; +2.46 at global route; +0.82 after the ECO
+     - 1,475
+     - 1,233 router violations
+     - 27,057 cells without fill and taps
+   * - ``levels-r5``
+     - both
+     - flat timing and SLVT share on the top's ``7_eco`` of ``top-r5`` and the tile's ``7_eco``
+     - -166.9 at SS
+     - -247,304
+     - +13.5 at SS, +0.8 at FF
+     - n/a
+     - n/a
+     - insertion 647.8 ps, skew 145.8 ps; SLVT 12.11%
+   * - ``power-r5``
+     - both
+     - power of the three workloads on ``top-r5`` and ``tile-r3``, both levels extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 164.7 mW full; idle 4.5%, partial 31.2%
 
 Records
 -------
@@ -324,3 +354,8 @@ Records
   global route, the trunk to GDS, its ECO and sign-off run, with ``top-r4.png``.
 - ``levels-r4.rst``: run ``levels-r4``.
 - ``power-r4.rst``: run ``power-r4``.
+- ``top-r5.rst``: run ``top-r5``, the top to GDS with M7 open over the tiles at global route,
+  denser M7 straps and the top registers on the trunk's last level, its ECO and sign-off run,
+  with ``top-r5.png``.
+- ``levels-r5.rst``: run ``levels-r5``.
+- ``power-r5.rst``: run ``power-r5``.
