@@ -435,17 +435,22 @@ The core holds the rows. It lies 2.16 um (40 sites) inside the east and west edg
 (0.54 um) inside the north and south edges. The east and west strips carry no cell and none of
 the tile's M3 or M5, so that the top can use their vertical tracks beside the channel. The
 tile's LEF obstructs all of M1 to M6 except the strips on M3 and M5. Each link pin on an east or
-west edge is drawn over the length of its own net's wire on its track inside the strip, and the
-M4 or M6 obstruction leaves a window one track pitch wide around it; any other metal of the tile
-inside a window stays an obstruction (``flow/tile/abstract.tcl``). Before this, the obstruction
-covered the pins, and on run top-r5 966 of the top's 1,233 remaining router violations lay at
-them, most about 0.1 um inside the edge, where the top's wires and vias met the obstruction over
-the pin. On run top-r6, the first top built on these views, the global router read the tiles'
-edge gcells on M4 and M6 as nearly closed: its overflow rose to 13,392 from top-r5's 1,475,
-11,939 of it within 3 um of a tile's east or west edge, where a trial on the clocked tile's LEF
-from the same script (pins not extended, no routed metal in the windows) left 1,566. The pins
-drawn along their wires or the tile's shapes kept in the windows close those gcells to the
-global router; this is open (``signoff/pending``, routing). The core
+west edge keeps the 70 nm at the edge that the pin placement gives it, and the M4 or M6
+obstruction leaves a window one track pitch wide around it; inside a window the pin's own net on
+the pin's track is left out, and any other metal of the tile stays an obstruction
+(``flow/tile/abstract.tcl``). Before the windows, the obstruction covered the pins, and on run
+top-r5 966 of the top's 1,233 remaining router violations lay at them, most about 0.1 um inside
+the edge, where the top's wires and vias met the obstruction over the pin. The first form of the
+windows drew each pin over the length of its own net's wire across the 2.16 um strip. On run
+top-r6, the first top built on it, the global route's overflow rose to 13,392 from top-r5's
+1,475, 11,939 of it within 3 um of a tile's east or west edge. A study on the top's clocked
+database (``flow/top/study``, ``runs/top-r7.rst``) traced it to the pins' length: with the pins'
+access points taken from the detailed router's pin access, as the flow does, the long pins gave
+an overflow of 16,410 in that study's setting, the same pins with no tile metal kept inside the
+windows 16,417, and the short pins with that metal kept 5,205. The likely mechanism, not
+checked access point by access point: a long pin offers access points anywhere along it, up to
+2.16 um inside the tile, where the neighbouring pins leave no horizontal track to leave by. The pins are short again since run
+top-r7, whose first global route left an overflow of 1,614, near top-r5's. The core
 is a square sized from the synthesised cell area, with every flop counted as a scan flop, at 52%.
 For the 4,688 um\ :sup:`2` above that is a core of 9,015 um\ :sup:`2` (95 um square) and a tile of
 about 99 x 96 um. The first outline of 92 x 92 um assumed about 7,000 flops. Its core of

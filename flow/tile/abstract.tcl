@@ -40,13 +40,16 @@ if {$view eq "lef"} {
     }
   }
 
-  # Edge pins on M4 and M6. The bloated obstruction covers each pin too, and a pin 84 nm long
-  # leaves the top's router no room for a via's enclosure or a wire's end: on top-r5 most of the
-  # router's remaining violations sat at the inner end of these pins. Each pin is drawn over the
-  # length of its own net's wire on the pin's track inside the strip (the metal is there and is
-  # the pin's net), and the obstruction on its layer leaves a window of one track pitch around
-  # it. Every other shape of the tile inside a window, of any net, the supply included, stays
-  # an obstruction.
+  # Edge pins on M4 and M6. The bloated obstruction covers each pin too, and a pin 70 nm long
+  # under it leaves the top's router no room for a via's enclosure or a wire's end: on top-r5
+  # most of the router's remaining violations sat at the inner end of these pins. The
+  # obstruction on a pin's layer leaves a window of one track pitch around the pin. The pin
+  # keeps its own 70 nm at the edge: drawn along its net's wire across the strip (top-r6), it
+  # gave the top's router its access points up to 2.16 um inside the tile, and the global
+  # route closed the tiles' edge gcells (overflow 13,392 against 1,566 with the short pins).
+  # Inside a window, the pin's own net on the pin's track is left out (it continues the pin for
+  # at most one pitch); every other shape of the tile there, of any net, the supply included,
+  # stays an obstruction, and so does the pin's own wire beyond the window.
   set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
   set strip_dbu [expr {round($tile_strip * $dbu)}]
   set width_dbu [[$block getDieArea] xMax]
@@ -90,15 +93,13 @@ if {$view eq "lef"} {
   }
 
   set tech [ord::get_db_tech]
-  set pin_rect [dict create]
   set drawn_of [dict create]
   foreach layer_name $pin_layers {
     set pitch($layer_name) [[$tech findLayer $layer_name] getPitch]
     set windows($layer_name) {}
     set foreign($layer_name) {}
   }
-  # first the drawn pins, then their windows, since a window may hold a neighbour's pin
-  set extended 0
+  # first the pins, then their windows, since a window may hold a neighbour's pin
   set edge_pins 0
   set drawn {}
   foreach bterm [$block getBTerms] {
@@ -108,26 +109,9 @@ if {$view eq "lef"} {
         set layer_name [[$box getTechLayer] getName]
         if {$layer_name ni $pin_layers} continue
         set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-        if {$x0 == 0} {
-          set lo 0; set hi $strip_dbu
-        } elseif {$x1 == $width_dbu} {
-          set lo [expr {$width_dbu - $strip_dbu}]; set hi $width_dbu
-        } else {
-          continue
-        }
+        if {$x0 != 0 && $x1 != $width_dbu} continue
         incr edge_pins
-        # own wire on the pin's track that overlaps the pin, clipped to the strip
-        set ex0 $x0; set ex1 $x1
-        foreach shape $shapes($layer_name) {
-          lassign $shape owner sx0 sy0 sx1 sy1
-          if {$owner ne $net_name || $sy0 != $y0 || $sy1 != $y1} continue
-          if {$sx1 < $x0 || $sx0 > $x1} continue
-          set ex0 [expr {min($ex0, max($sx0, $lo))}]
-          set ex1 [expr {max($ex1, min($sx1, $hi))}]
-        }
-        if {$ex0 != $x0 || $ex1 != $x1} { incr extended }
-        dict set pin_rect [$bterm getName] $layer_name [list $ex0 $y0 $ex1 $y1]
-        lappend drawn [list $net_name $layer_name $ex0 $y0 $ex1 $y1]
+        lappend drawn [list $net_name $layer_name $x0 $y0 $x1 $y1]
       }
     }
   }
@@ -146,11 +130,13 @@ if {$view eq "lef"} {
       lassign $shape owner sx0 sy0 sx1 sy1
       if {$sx1 <= $wx0 || $sx0 >= $wx1 || $sy1 <= $wy0 || $sy0 >= $wy1} continue
       set pieces [list [list $sx0 $sx1]]
-      # a net's own metal on the track of one of its drawn pins: only what lies beyond the pin
+      # a net's own metal on the track of one of its pins: only what lies beyond the pin's window
       if {[dict exists $drawn_of $owner,$layer_name]} {
         foreach own [dict get $drawn_of $owner,$layer_name] {
-          lassign $own ox0 oy0 ox1 oy1
+          lassign $own qx0 oy0 qx1 oy1
           if {$sy0 < $oy0 || $sy1 > $oy1} continue
+          set ox0 [expr {max(0, $qx0 - $p)}]
+          set ox1 [expr {min($width_dbu, $qx1 + $p)}]
           set rest {}
           foreach piece $pieces {
             lassign $piece px0 px1
@@ -208,7 +194,7 @@ if {$view eq "lef"} {
       [llength $windows($layer_name)] pin windows, [llength $foreign($layer_name)] shapes of\
       the tile kept inside the windows"
   }
-  puts "abstract: $edge_pins edge pins on $pin_layers, $extended drawn along their own wire"
+  puts "abstract: $edge_pins edge pins on $pin_layers"
 
   proc abstract_um {value dbu} { return [format "%.3f" [expr {double($value) / $dbu}]] }
 
@@ -219,7 +205,6 @@ if {$view eq "lef"} {
   set layer ""
   set cut 0
   set replaced_obs 0
-  set replaced_pins 0
   while {[gets $source line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
@@ -250,12 +235,6 @@ if {$view eq "lef"} {
       }
       set line [join $lines "\n"]
       incr replaced_obs
-    } elseif {$in_pin ne "" && $layer in $pin_layers && [dict exists $pin_rect $in_pin $layer]
-              && [regexp {^(\s*RECT\s+)\S+\s+\S+\s+\S+\s+\S+\s*;} $line -> indent]} {
-      lassign [dict get $pin_rect $in_pin $layer] rx0 ry0 rx1 ry1
-      set line "${indent}[abstract_um $rx0 $dbu] [abstract_um $ry0 $dbu]\
-        [abstract_um $rx1 $dbu] [abstract_um $ry1 $dbu] ;"
-      incr replaced_pins
     }
     puts $target $line
   }
@@ -267,9 +246,6 @@ if {$view eq "lef"} {
   }
   if {$replaced_obs != [llength $pin_layers]} {
     error "expected one obstruction on each of $pin_layers, replaced $replaced_obs"
-  }
-  if {$replaced_pins != $edge_pins} {
-    error "expected $edge_pins edge pin shapes in the LEF, replaced $replaced_pins"
   }
   puts "abstract: M3 and M5 obstruction from $tile_strip to [expr {$width - $tile_strip}] um"
   exit

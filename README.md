@@ -31,9 +31,10 @@ no verdict for `top-r5`. On `top-r4` the command failed slack, electrical, lvs, 
 machine before it ended. Run `top-r6`, the first top on the tile LEF that draws windows in the
 M4 and M6 obstruction around the edge pins, left nine times the global route's overflow of
 `top-r5` (13,392, 11,939 of it at the tiles' east and west edges) and was stopped in its first
-detailed-route pass; a trial on the clocked tile's LEF from the same script left 1,566, so the
-routed tile's extended pins or the shapes kept in the windows close those gcells
-(`runs/top-r6.rst`).
+detailed-route pass (`runs/top-r6.rst`). A study on the top's clocked database traced that to
+the edge pins drawn along their wires across the tile's 2.16 um strip, not to the tile's metal
+kept in the windows; the tile's LEF keeps short edge pins with their windows since `tile-r5`,
+and the first global route of `top-r7` on it left an overflow of 1,614 (`runs/top-r7.rst`).
 Every open item stands in `signoff/pending`. The figures below name the run that gave each one;
 the records in [runs/](runs/README.rst) say which sources each run used.
 
