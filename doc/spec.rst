@@ -435,7 +435,8 @@ The core holds the rows. It lies 2.16 um (40 sites) inside the east and west edg
 (0.54 um) inside the north and south edges. The east and west strips carry no cell and none of
 the tile's M3 or M5, so that the top can use their vertical tracks beside the channel. The
 tile's LEF obstructs all of M1 to M6 except the strips on M3 and M5. Each link pin on an east or
-west edge keeps the 70 nm at the edge that the pin placement gives it, and the M4 or M6
+west edge keeps the length at the edge that the pin placement gives it (84 nm on M4, 70 nm on
+M6), and the M4 or M6
 obstruction leaves a window one track pitch wide around it; inside a window the pin's own net on
 the pin's track is left out, and any other metal of the tile stays an obstruction
 (``flow/tile/abstract.tcl``). Before the windows, the obstruction covered the pins, and on run

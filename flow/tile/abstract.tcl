@@ -40,16 +40,19 @@ if {$view eq "lef"} {
     }
   }
 
-  # Edge pins on M4 and M6. The bloated obstruction covers each pin too, and a pin 70 nm long
+  # Edge pins on M4 and M6. The bloated obstruction covers each pin too, and a pin 84 or 70 nm long
   # under it leaves the top's router no room for a via's enclosure or a wire's end: on top-r5
   # most of the router's remaining violations sat at the inner end of these pins. The
-  # obstruction on a pin's layer leaves a window of one track pitch around the pin. The pin
-  # keeps its own 70 nm at the edge: drawn along its net's wire across the strip (top-r6), it
+  # obstruction on a pin's layer leaves a window around the pin (its margin is set below). The pin
+  # keeps its own length at the edge: drawn along its net's wire across the strip (top-r6), it
   # gave the top's router its access points up to 2.16 um inside the tile, and the global
-  # route closed the tiles' edge gcells (overflow 13,392 against 1,566 with the short pins).
-  # Inside a window, the pin's own net on the pin's track is left out (it continues the pin for
-  # at most one pitch); every other shape of the tile there, of any net, the supply included,
-  # stays an obstruction, and so does the pin's own wire beyond the window.
+  # route closed the tiles' edge gcells (overflow 13,392 against 1,614 with the short pins on
+  # top-r7).
+  # Inside a window, the pin's own net on the pin's track is left out: it continues the pin for
+  # the window's margin, where no other net's metal fits by the rules (40 nm end to end from the
+  # pin, 72 nm from the wide obstruction beyond, and a wire's own width, more than the margin).
+  # Every other shape of the tile there, of any net, the supply included, stays an
+  # obstruction, and so does the pin's own wire beyond the window.
   set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
   set strip_dbu [expr {round($tile_strip * $dbu)}]
   set width_dbu [[$block getDieArea] xMax]
@@ -92,6 +95,12 @@ if {$view eq "lef"} {
     }
   }
 
+  # The margin of a window, in track pitches of its layer: the obstruction is wide metal to the
+  # top's router, which then wants 72 nm from it on M4 and M6 (the spacing tables), so that one
+  # pitch (48 or 64 nm) left every pin in violation against the obstruction beside it (run
+  # top-r7). TILE_PIN_WINDOW_PITCHES overrides it for a study.
+  set window_pitches 2
+  if {[info exists ::env(TILE_PIN_WINDOW_PITCHES)]} { set window_pitches $::env(TILE_PIN_WINDOW_PITCHES) }
   set tech [ord::get_db_tech]
   set drawn_of [dict create]
   foreach layer_name $pin_layers {
@@ -121,7 +130,7 @@ if {$view eq "lef"} {
   }
   foreach pin $drawn {
     lassign $pin net_name layer_name ex0 y0 ex1 y1
-    set p $pitch($layer_name)
+    set p [expr {$window_pitches * $pitch($layer_name)}]
     set window [list [expr {max(0, $ex0 - $p)}] [expr {$y0 - $p}] \
                   [expr {min($width_dbu, $ex1 + $p)}] [expr {$y1 + $p}]]
     lappend windows($layer_name) $window
@@ -196,6 +205,15 @@ if {$view eq "lef"} {
   }
   puts "abstract: $edge_pins edge pins on $pin_layers"
 
+  # An optional band along the east and west edges obstructed on M3 and M5, so that the top
+  # reaches the link pins on M4 and M6 only along their tracks from the channel and drops no via
+  # onto them. On run top-r7 the top's vias from M5 onto the pins collided, but with windows of
+  # two pitches a band of 0.3 um (run top-r8) left more router violations after two passes than
+  # none (top-r9: 4,308 against 3,628), and its global route delayed four tiles' clocks by 25 ps.
+  # None is drawn; TILE_EDGE_VIA_BAND (um) draws one for a study.
+  set edge_band 0
+  if {[info exists ::env(TILE_EDGE_VIA_BAND)]} { set edge_band $::env(TILE_EDGE_VIA_BAND) }
+
   proc abstract_um {value dbu} { return [format "%.3f" [expr {double($value) / $dbu}]] }
 
   set source [open $out/monrovia_tile.lef.full]
@@ -221,6 +239,10 @@ if {$view eq "lef"} {
       set x0 [expr {max($x0, $tile_strip)}]
       set x1 [expr {min($x1, $width - $tile_strip)}]
       set line [format "%s%.3f %s %.3f %s ;" $indent $x0 $y0 $x1 $y1]
+      if {$edge_band > 0} {
+        append line [format "\n%s%.3f %s %.3f %s ;" $indent 0 $y0 $edge_band $y1]
+        append line [format "\n%s%.3f %s %.3f %s ;" $indent [expr {$width - $edge_band}] $y0 $width $y1]
+      }
       incr cut
     } elseif {$in_obs && $layer in $pin_layers
               && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
@@ -247,7 +269,13 @@ if {$view eq "lef"} {
   if {$replaced_obs != [llength $pin_layers]} {
     error "expected one obstruction on each of $pin_layers, replaced $replaced_obs"
   }
-  puts "abstract: M3 and M5 obstruction from $tile_strip to [expr {$width - $tile_strip}] um"
+  if {$edge_band > 0} {
+    puts "abstract: M3 and M5 obstruction from $tile_strip to [expr {$width - $tile_strip}] um,\
+      and within $edge_band um of the east and west edges"
+  } else {
+    puts "abstract: M3 and M5 obstruction from $tile_strip to [expr {$width - $tile_strip}] um"
+  }
+  puts "abstract: windows of $window_pitches track pitches around the edge pins"
   exit
 }
 

@@ -3,7 +3,8 @@
 wires with windows in the obstruction around them (the released LEF of commit a548d01), for a
 global-route study on the top (runs/top-r7.rst):
 
-  stub       each such pin cut back to the 70 nm that the tile's pin placement gave it
+  stub       each such pin cut back to 70 nm (the pin placement gave those on M6 70 nm and
+             those on M4 84 nm)
   noforeign  every obstruction rectangle that lies inside a pin's window dropped
 
 Usage: edge_pin_variants.py LEF MODE OUT  (OUT names the macro monrovia_tile_v, so that the
