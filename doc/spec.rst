@@ -437,7 +437,9 @@ the tile's M3 or M5, so that the top can use their vertical tracks beside the ch
 tile's LEF obstructs all of M1 to M6 except the strips on M3 and M5. Each link pin on an east or
 west edge keeps the length at the edge that the pin placement gives it (84 nm on M4, 70 nm on
 M6), and the M4 or M6
-obstruction leaves a window one track pitch wide around it; inside a window the pin's own net on
+obstruction leaves a window two track pitches wide around it (96 nm on M4, 128 nm on M6: the
+obstruction counts as wide metal, from which the spacing tables want 72 nm); inside a window the
+pin's own net on
 the pin's track is left out, and any other metal of the tile stays an obstruction
 (``flow/tile/abstract.tcl``). Before the windows, the obstruction covered the pins, and on run
 top-r5 966 of the top's 1,233 remaining router violations lay at them, most about 0.1 um inside
@@ -451,7 +453,9 @@ an overflow of 16,410 in that study's setting, the same pins with no tile metal 
 windows 16,417, and the short pins with that metal kept 5,205. The likely mechanism, not
 checked access point by access point: a long pin offers access points anywhere along it, up to
 2.16 um inside the tile, where the neighbouring pins leave no horizontal track to leave by. The pins are short again since run
-top-r7, whose first global route left an overflow of 1,614, near top-r5's. The core
+top-r7, whose first global route left an overflow of 1,614, near top-r5's. With windows of one
+pitch, that run's detailed route left 16,684 violations at the tiles' edges after four passes;
+with two, run top-r9 left 538 after eight, 507 of them at those edges (``runs/top-r8.rst``). The core
 is a square sized from the synthesised cell area, with every flop counted as a scan flop, at 52%.
 For the 4,688 um\ :sup:`2` above that is a core of 9,015 um\ :sup:`2` (95 um square) and a tile of
 about 99 x 96 um. The first outline of 92 x 92 um assumed about 7,000 flops. Its core of

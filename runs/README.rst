@@ -332,6 +332,42 @@ Figures come from the logs named in each record.
      - 13,392
      - not reached (48,754 at 30% of the first pass)
      - 26,940 cells at global route
+   * - ``tile-r5``
+     - tile
+     - routed, GDS, views, sign-off run (rebuilt on a new machine; LEF with short edge pins, then windows of two pitches)
+     - +8.25
+     - 0
+     - +1.72
+     - 0
+     - 0
+     - as ``tile-r3``
+   * - ``top-r7``
+     - top
+     - on the views of ``tile-r5`` (windows of one pitch); stopped after four detailed-route passes
+     - -92.5 at global route after repair
+     - -2,311
+     - -0.82 at global route
+     - 1,526
+     - 16,801 after four passes (16,684 at the tiles' edges)
+     - 26,659 cells at global route
+   * - ``top-r8``
+     - top
+     - windows of two pitches and an M3/M5 band at the tiles' edges; stopped after two detailed-route passes
+     - -89.5 at global route after repair
+     - -948
+     - -17.7 at global route
+     - 1,599
+     - 4,308 after two passes
+     - 26,651 cells at global route
+   * - ``top-r9``
+     - top
+     - windows of two pitches; routed (eight passes), finish, ECO, GDS, sign-off run
+     - -99.7 after the ECO (-56.4 at global route)
+     - -3,923
+     - -0.00 after the ECO (+3.97 at global route)
+     - 1,326
+     - 538 router violations
+     - 26,671 cells at global route
 
 Records
 -------
@@ -381,3 +417,10 @@ Records
   sign-off run.
 - ``top-r6.rst``: run ``top-r6``, the top on the views of ``tile-r4`` to its first detailed-route
   pass.
+- ``tile-r5.rst``: run ``tile-r5``, the tile rebuilt on a new machine with short edge pins in
+  its LEF, its sign-off run, and its abstract written again with windows of two pitches.
+- ``top-r7.rst``: run ``top-r7``, the study that traced ``top-r6``'s overflow to the long edge
+  pins, and the top on short pins with windows of one pitch to its fourth detailed-route pass.
+- ``top-r8.rst``: runs ``top-r8`` and ``top-r9``, windows of two pitches with and without a band
+  of M3 and M5 at the tiles' edges; ``top-r9`` to GDS, its ECO and sign-off run, with
+  ``top-r9.png``.

@@ -10,6 +10,19 @@ monrovia,bench_stride_pitch256_rate,1
 monrovia,bench_stride_pitch32_rate,1
 monrovia,bench_stride_pitch512_rate,1
 monrovia,bench_stride_pitch64_rate,1
+monrovia,cell_area_um2,4233.71
+monrovia,core_area_um2,235892
+monrovia,die_area_um2,237009
+monrovia,excepted_endpoints,498
+monrovia,exceptions,28
+monrovia,hold_slack_ns,-0
+monrovia,max_delays_ns,12.786
+monrovia,period_ns,0.943
+monrovia,power_mw,201.741
+monrovia,setup_slack_ns,-0.09969
+monrovia,synth_cells,12094
+monrovia,timed_endpoints,53298
+monrovia,wire_length_um,2.9247e+06
 monrovia_tile,bench_block_gbps,135.74
 monrovia_tile,bench_collision_grants,96
 monrovia_tile,bench_cycles,4086

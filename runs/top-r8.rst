@@ -84,3 +84,34 @@ Finish placed 1,843,735 fillers and extracted (``6_final.log``, then ``7_eco.log
 
 The GDS of ``7_eco`` was streamed with the tile's GDS of ``tile-r5``. Picture: ``top-r9.png``
 (``make top-picture-route TOP_BUILD=build/top-v1``, the finished ``6_final``).
+
+Sign-off of top-r9
+------------------
+
+``signoff run signoff/monrovia.toml -j 13 --record`` on ``7_eco`` (``build/monrovia`` pointed at
+the run's build folder; the tile of ``tile-r5``), 63 minutes; the console is in
+``top-r9-signoff.txt``::
+
+    SIGNOFF FAIL monrovia (not signed off): 22 passed; failed: ir; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``ir`` failed only on its pending row: the drop meets the limit (1.35% on VDD, 1.75% on VSS,
+  against 1.8%, with the bumps as sources), and the command asks for the row to go; it was
+  removed after the run.
+- ``lvs``: 14 shorts (166 on ``top-r4``), one of them joining VDD, VSS and two link nets; and
+  ``wells`` as on every top before (1,392 n-wells inside the tiles counted untied: the
+  ``tool:`` row). ``make wells-top`` on the same GDS: 4,273 n-wells, 0 reach no tap.
+- ``drc``: 2 of the judged rules fail on the 486 windows that the deck ran, M6.AUX.3 (4
+  markers) and V4.S.1-2-3 (1); on ``top-r4`` 11 of 14 failed.
+- ``routing``: 581 violations on the finished layout.
+- ``slack``: setup -99.69 ps in func and bist at SS, ``gen_tile[5].tile/s3_out_flit[145]`` to
+  ``gen_tile[1].tile/s3_in_flit[145]``, 120 endpoints; hold passes in every mode and corner.
+- ``clocks``: port skew 73.7 ps against 47.15 ps on the port reset synchronisers
+  (``gen_port_reset[4]``), and their clock slew 183.4 ps at TT against 60 ps.
+- ``electrical``: 117 pins over the 0.32 ns slew limit at SS, 5 at TT and FF (link repeater
+  inputs, ``wire3528/A``).
+- Passed: lock, size, structure, equiv, design, bench, coverage, gatesim, rtl, mutants,
+  crossings, placement, power, parasitics, corners, grid, constrained, exceptions, sdc, macros,
+  levels, goals.
+
+``make scan-shift-top`` on ``top-r9``: 83 passed, 0 failed (the top's 3 chains and the 32 tile
+chains through it). Flat timing: ``runs/levels-r6.rst``.
