@@ -23,13 +23,8 @@ def edge_pin(x0, x1):
     return (x0 < 1e-6 or abs(x1 - WIDTH) < 1e-6) and x1 - x0 < 3
 
 
-def main():
-    src, mode, dst = sys.argv[1:4]
-    if mode not in ("stub", "noforeign"):
-        sys.exit(f"unknown mode {mode}")
-    lines = open(src).read().split("\n")
-    # the windows: each edge pin on M4 or M6, one pitch around
-    windows = {layer: [] for layer in PITCH}
+def walk(lines):
+    """Each line with the pin and layer it lies in, and whether it is in the obstruction."""
     pin = layer = None
     in_obs = False
     for line in lines:
@@ -41,6 +36,17 @@ def main():
         m = re.match(r"\s*LAYER\s+(\S+)", line)
         if m:
             layer = m.group(1)
+        yield line, pin, layer, in_obs
+
+
+def main():
+    src, mode, dst = sys.argv[1:4]
+    if mode not in ("stub", "noforeign"):
+        sys.exit(f"unknown mode {mode}")
+    lines = open(src).read().split("\n")
+    # the windows: each edge pin on M4 or M6, one pitch around
+    windows = {layer: [] for layer in PITCH}
+    for line, pin, layer, in_obs in walk(lines):
         m = RECT.match(line)
         if m and pin and not in_obs and layer in PITCH:
             x0, y0, x1, y1 = map(float, m.groups()[1:])
@@ -51,18 +57,8 @@ def main():
     if not any(windows.values()):
         sys.exit("no edge pins on M4 or M6")
     out = []
-    pin = layer = None
-    in_obs = False
     dropped = cut = 0
-    for line in lines:
-        if re.match(r"\s*OBS\s*$", line):
-            in_obs, pin = True, None
-        m = re.match(r"\s*PIN\s+(\S+)\s*$", line)
-        if m:
-            pin = m.group(1)
-        m = re.match(r"\s*LAYER\s+(\S+)", line)
-        if m:
-            layer = m.group(1)
+    for line, pin, layer, in_obs in walk(lines):
         line = re.sub(r"^(MACRO|END) monrovia_tile$", r"\1 monrovia_tile_v", line)
         m = RECT.match(line)
         if m and layer in PITCH:
