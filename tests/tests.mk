@@ -1,6 +1,6 @@
 TESTS_BUILD := $(BUILD)/tests
 SCAN_DB ?= $(BUILD)/monrovia_tile/$(TILE_FINAL).odb
-SCAN_TOP_DB ?= $(BUILD)/monrovia/7_eco.odb
+SCAN_TOP_DB ?= $(BUILD)/monrovia/$(TOP_FINAL).odb
 SCAN_WAIT ?= 0
 
 .PHONY: fourstate fourstate-bad scan-shift-tile scan-shift-bad scan-shift-top scan-shift-top-bad
@@ -74,7 +74,7 @@ scan-shift-top-bad:
 
 # n-wells of the top's GDS tied to a tap at any level (stands in for the sign-off command's lvs
 # item 'wells' at the top, which does not count the tiles' own taps)
-WELLS_TOP_GDS ?= $(BUILD)/monrovia/7_eco.gds
+WELLS_TOP_GDS ?= $(BUILD)/monrovia/$(TOP_FINAL).gds
 .PHONY: wells-top wells-top-bad
 wells-top:
 	klayout -zz -rd gds=$(WELLS_TOP_GDS) -rd top=monrovia -r tests/wells/check_wells.py

@@ -1,6 +1,6 @@
 LEVELS_BUILD ?= build/levels
-LEVELS_TOP_NETLIST ?= build/monrovia/7_eco.v
-LEVELS_TOP_SPEF ?= build/monrovia/7_eco.spef
+LEVELS_TOP_NETLIST ?= build/monrovia/$(TOP_FINAL).v
+LEVELS_TOP_SPEF ?= build/monrovia/$(TOP_FINAL).spef
 LEVELS_TILE_NETLIST ?= build/monrovia_tile/$(TILE_FINAL).v
 LEVELS_TILE_SPEF ?= build/monrovia_tile/$(TILE_FINAL).spef
 # func, bist or shift, as the SDC files name them

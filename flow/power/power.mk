@@ -1,6 +1,6 @@
 POWER_BUILD ?= build/power
-POWER_TOP_NETLIST ?= build/monrovia/7_eco.v
-POWER_TOP_SPEF ?= build/monrovia/7_eco.spef
+POWER_TOP_NETLIST ?= build/monrovia/$(TOP_FINAL).v
+POWER_TOP_SPEF ?= build/monrovia/$(TOP_FINAL).spef
 POWER_TILE_NETLIST ?= build/monrovia_tile/$(TILE_FINAL).v
 POWER_TILE_SPEF ?= build/monrovia_tile/$(TILE_FINAL).spef
 # 1 only for development on a top that has no parasitics yet; every report then says so

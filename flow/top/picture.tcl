@@ -1,6 +1,6 @@
-# picture of the finished top: cells, tiles, SRAMs and the signal layers, without the M1 and M2
-# rails and the M8 and M9 mesh, which would hide the rest
-read_db $::env(TOP_BUILD)/6_final.odb
+# picture of the finished top (TOP_PICTURE_STAGE, its last stage): cells, tiles, SRAMs and the
+# signal layers, without the M1 and M2 rails and the M8 and M9 mesh, which would hide the rest
+read_db $::env(TOP_BUILD)/$::env(TOP_PICTURE_STAGE).odb
 set image $::env(TOP_BUILD)/route.png
 
 set view {

@@ -1,4 +1,6 @@
 TOP_BUILD ?= build/monrovia
+# the top's last stage, which sign-off, flat timing, power and the scan and well checks read
+TOP_FINAL := 7_eco
 TILE_VIEWS ?= build/monrovia_tile
 TOP_NORTH_BAND ?= 64
 TOP_STRIP_Y ?= 8 30 52
@@ -127,7 +129,8 @@ top-finish: top-route
 	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 6_final $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
 
 top-picture-route:
-	env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl
+	env TOP_BUILD=$(TOP_BUILD) TOP_PICTURE_STAGE=$(TOP_FINAL) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl
 
 # ECO on the finished top by threshold voltage only (flow/top/eco_vt.tcl), timed with the tile's
 # final views; the GDS is streamed again from the new database.
@@ -144,3 +147,40 @@ top-eco: top-finish
 	$(TOP_STAMPED) $(TOP_BUILD)/7_eco.gds $(TOP_BUILD)/7_eco.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
 	  flow/top/gds.sh flow/top/tile_cells.py -- \
 	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 7_eco $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
+
+# ECO on the routed database (flow/top/eco_route.tcl): the tile clock pins moved by the flavour
+# of clock cells, the port reset synchronisers' clock, hold repair (slew and setup repair too
+# with TOP_ECO_REPAIR=1), and the nets that the detailed route left violations on, in one
+# incremental global route and a detailed route that runs all its passes again; then the GDS.
+TOP_ECO_SYNC_BUFFER ?= BUFx4_ASAP7_75t_L
+# buffers in series ahead of each port's synchroniser (flow/top/eco_route.tcl)
+TOP_ECO_SYNC_CHAIN ?= 0:1 1:1 2:1 3:2 4:2 5:1 6:1 7:1
+# Clock cells that take another flavour, to move the tiles' clock pins (flow/top/eco_route.tcl).
+# On top-r9's routed layout these three in LVT put tiles 0 and 1 about 19 ps later at SS (tile
+# pin spread 19.5 to 11.6 ps), which moved the worst stage-3 setup from -99.7 to -86.6 ps with
+# hold and insertion unchanged (runs/top-r10.rst).
+TOP_ECO_CLOCK_VT ?= clock_trunk_2_0:L gen_tile_gate[0].tile_gate.gate:L gen_tile_gate[1].tile_gate.gate:L
+# 1 adds slew and setup repair (off: see flow/top/eco_route.tcl)
+TOP_ECO_REPAIR ?= 0
+TOP_ECO_SLEW_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_SETUP_PASSES ?= 20
+TOP_ECO_HOLD_MARGIN ?= 2
+TOP_ECO_ROUTE_END_ITER ?= 20
+TOP_ECO_THREADS ?= $(TOP_ROUTE_THREADS)
+.PHONY: top-eco-route
+top-eco-route: top-eco
+	$(TOP_STAMPED) $(TOP_BUILD)/8_eco_route.odb $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.spef \
+	  $(TOP_BUILD)/5_2_route.drc.rpt $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
+	  flow/top/eco_route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
+	  TOP_ECO_SYNC_BUFFER=$(TOP_ECO_SYNC_BUFFER) TOP_ECO_SYNC_CHAIN="$(TOP_ECO_SYNC_CHAIN)" TOP_ECO_CLOCK_VT="$(TOP_ECO_CLOCK_VT)" \
+	  TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) \
+	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_DROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
+	  TOP_ECO_DRC=$(TOP_BUILD)/5_2_route.drc.rpt \
+	  STAGE_INPUT=$(TOP_BUILD)/7_eco.odb STAGE_OUTPUT=$(TOP_BUILD)/8_eco_route.odb \
+	  openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit -log $(TOP_BUILD)/8_eco_route.log flow/top/eco_route.tcl
+	$(TOP_STAMPED) $(TOP_BUILD)/8_eco_route.gds $(TOP_BUILD)/8_eco_route.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
+	  flow/top/gds.sh flow/top/tile_cells.py -- \
+	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 8_eco_route $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)

@@ -1,0 +1,339 @@
+# ECO on the routed top, after the threshold-voltage ECO (flow/top/eco_vt.tcl), timed with the
+# layout's own extracted parasitics:
+# - the port reset synchronisers' clock: a buffer beside each port's pair of registers, in place
+#   of one leaf net of about 190 um for four ports (clock slew and port skew at sign-off);
+# - hold repair, and with TOP_ECO_REPAIR=1 slew, capacitance and setup repair before it;
+# - the nets of every new, resized or moved cell and of its neighbours, and every net that the
+#   detailed route left a violation on (TOP_ECO_DRC, the router's report), are routed again in one
+#   incremental global and detailed route.
+# Changed nets are timed without wire until the layout is extracted again at the end.
+source flow/top/corners.tcl
+top_open_corners $::env(STAGE_INPUT) 1
+top_read_slvt
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The extracted parasitics stand for every net that the ECO leaves alone. Nets that it changes
+# lose them and are timed without wire until the layout is extracted again at the end: with
+# placement estimates loaded as well, the first insert_buffer stopped on EST-0104.
+set spef [file rootname $::env(STAGE_INPUT)].spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+top_figures "eco-route: start"
+
+# where each cell stands and what it is, to find what the ECO touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+remove_fillers
+top_routing_adjustments
+global_route -start_incremental
+
+# --- tile clock pins ------------------------------------------------------------------------
+# The stage-3 links fail setup in both directions between each tile pair i and i^4, by unequal
+# amounts; moving a tile's clock moves slack from one direction to the other. TOP_ECO_CLOCK_VT
+# lists trunk buffers and tile clock gates with the flavour each takes ("name:tag", tag R, L
+# or SL): a twin of the same footprint and pins, so that no wire changes. The list comes from
+# the tile pin arrivals measured with each swap on the routed layout (see the run's record).
+foreach entry $::env(TOP_ECO_CLOCK_VT) {
+  lassign [split $entry :] name tag
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    # the database keeps the brackets of generated names escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco-route: no clock cell $name"
+  }
+  if {![regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$tag" twin]} {
+    error "eco-route: $name is no kit cell with a flavour"
+  }
+  set master [$db findMaster $twin]
+  if {$master eq "NULL"} {
+    error "eco-route: no master $twin"
+  }
+  puts "eco-route: $name [[$inst getMaster] getName] -> $twin"
+  $inst swapMaster $master
+}
+top_clock_report "eco-route: clock cells swapped"
+
+# --- port reset synchronisers -------------------------------------------------------------
+# Each port's synchroniser (two registers side by side under the port's pins) takes a buffer of
+# its own, placed between its registers and fed from the leaf net that fed them.
+set sync_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^gen_port_reset\\?\[(\d+)\\?\]\.port_reset_synchroniser/} [$inst getName] -> port]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  dict lappend sync_groups $port $clock_pin
+}
+if {[dict size $sync_groups] != 8} {
+  error "eco-route: expected the synchronisers of 8 ports, found [dict size $sync_groups]"
+}
+dict for {port pins} $sync_groups {
+  set xs {}
+  set ys {}
+  set loads {}
+  set feed [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    if {[$pin getNet] ne $feed} {
+      error "eco-route: port $port's synchroniser registers sit on different clock nets"
+    }
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set load [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    if {$load eq ""} {
+      error "eco-route: the timer has no pin for [[$pin getInst] getName]"
+    }
+    lappend loads $load
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[lindex [lsort -integer $ys] 0] / double($dbu)}]
+  insert_buffer -buffer_cell $::env(TOP_ECO_SYNC_BUFFER) -load_pins $loads -location [list $x $y] \
+    -buffer_name port_reset_clock_$port -net_name port_reset_clock_${port}_net
+}
+puts "eco-route: [dict size $sync_groups] port reset synchronisers on a buffer of their own"
+
+# Sign-off holds registers on port paths within 5% of the period of the mean clock arrival of
+# all registers. The leaf net delays the far ports by some 70 ps against the near ones, so the
+# near ports take a second buffer in series: TOP_ECO_SYNC_CHAIN gives the buffers of each port
+# ("port:count"). The ECO's own timing cannot choose them, since it times the changed nets
+# without wire. On run top-r10 every port had two: 520.2 and 532.7 ps at SS for ports 4 and 3,
+# near their leaf buffers, and 584 to 600 ps for the others, against a mean of 529.8 ps.
+foreach entry $::env(TOP_ECO_SYNC_CHAIN) {
+  lassign [split $entry :] port count
+  if {![dict exists $sync_groups $port]} {
+    error "eco-route: no synchroniser of port $port"
+  }
+  for {set round 1} {$round < $count} {incr round} {
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach pin [dict get $sync_groups $port] {
+      lappend loads [sta::find_pin "[[$pin getInst] getName]/CLK"]
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[lindex [lsort -integer $ys] end] / double($dbu)}]
+    insert_buffer -buffer_cell $::env(TOP_ECO_SYNC_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name port_reset_clock_${port}_$round -net_name port_reset_clock_${port}_${round}_net
+  }
+  puts "eco-route: port $port's synchroniser behind $count buffers"
+}
+
+# --- repair ---------------------------------------------------------------------------------
+# Slew and setup repair are off by default (TOP_ECO_REPAIR=0). On run top-r10 they ran with
+# the changed nets timed without wire: the slew repair put 348 buffers on the links, some a
+# BUFx2 beside the tile's output, and the extracted layout read -762 ps of setup against -99.7
+# before (runs/top-r10.rst).
+if {$::env(TOP_ECO_REPAIR)} {
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
+    -skip_buffer_removal -max_passes $::env(TOP_ECO_SETUP_PASSES)
+}
+# hold with the scan enable, test mode and BIST selects free, as in the global route stage, so
+# that shift paths are repaired too
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins -of_objects [get_cells {gen_bank*bist_mux.select_q*}] -filter "direction == output"]
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 2
+# functional mode again, as constraints/monrovia_func.sdc holds it
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach pin [get_pins -of_objects [get_cells {gen_bank*bist_mux.select_q*}] -filter "direction == output"] {
+  set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 1 : 0}] $pin
+}
+top_figures "eco-route: repaired"
+
+# Cells that the ECO left alone are locked while the new and resized ones are legalised, with a
+# site of padding each side (an abutting new cell can take an old pin's access).
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moved [$inst getName]
+  }
+}
+if {[llength $moved]} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set reach [expr {2 * $dbu}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+  lappend changed [$inst getBBox]
+}
+proc near {box boxes} {
+  foreach other $boxes {
+    if {[$box xMax] + $::reach >= [$other xMin] && [$box xMin] - $::reach <= [$other xMax]
+        && [$box yMax] + $::reach >= [$other yMin] && [$box yMin] - $::reach <= [$other yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set reroute [dict create]
+proc add_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set ::reroute [$net getName] $net
+  }
+}
+# the changed cells by 20 um bins, so that their neighbours are found without a full product
+set bin [expr {20 * $dbu}]
+proc bin_keys {box margin} {
+  set keys {}
+  for {set bx [expr {([$box xMin] - $margin) / $::bin}]} {$bx <= ([$box xMax] + $margin) / $::bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $margin) / $::bin}]} {$by <= ([$box yMax] + $margin) / $::bin} {incr by} {
+      lappend keys "$bx,$by"
+    }
+  }
+  return $keys
+}
+proc near_changed {box} {
+  foreach key [bin_keys $box 0] {
+    if {[dict exists $::bins $key] && [near $box [dict get $::bins $key]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc bin_boxes {boxes} {
+  set ::bins [dict create]
+  foreach box $boxes {
+    foreach key [bin_keys $box $::reach] {
+      dict lappend ::bins $key $box
+    }
+  }
+}
+bin_boxes $changed
+set nearby 0
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} continue
+  if {![near_changed [$inst getBBox]]} continue
+  incr nearby
+  foreach iterm [$inst getITerms] {
+    add_net [$iterm getNet]
+  }
+}
+set by_cells [dict size $reroute]
+
+# nets that the detailed route left a violation on
+set listed 0
+set report [open $::env(TOP_ECO_DRC)]
+while {[gets $report line] >= 0} {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco-route: net $name of the router's report is not in the database"
+    }
+    if {[$net isSpecial]} continue
+    incr listed
+    add_net $net
+  }
+}
+close $report
+puts "eco-route: [llength $kept] cells kept, [llength $changed] changed, $nearby cells near them;\
+  [dict size $reroute] nets to route again ($by_cells of the cells, the rest of $listed entries in the router's report)"
+dict for {name net} $reroute {
+  odb::dbWire_destroy [$net getWire]
+}
+global_connect
+# as in the global route stage: without these flags the incremental route falls back to 50
+# rounds and no overflow allowed (run top-r1 took over 100 minutes so; this ECO's first try was
+# stopped after 30 minutes in it)
+global_route -end_incremental -verbose -resistance_aware -allow_congestion \
+  -congestion_iterations $::env(TOP_GRT_ITERATIONS)
+
+# A pin left without access stops the router (DRT-1231): the nets of its cell and of the cells
+# within 2 um of it are then routed again too, at most three times.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set drc_report [file rootname $::env(STAGE_OUTPUT)].drc.rpt
+set passes {}
+if {$::env(TOP_DROUTE_END_ITER) ne ""} {
+  set passes [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -verbose 1 -output_drc $drc_report -drc_report_iter_step 1 \
+    {*}$passes} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error "eco-route: detailed route: $message"
+  }
+  set cell [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+  bin_boxes [list [$cell getBBox]]
+  set reroute [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match CORE* [[$inst getMaster] getType]] && [near_changed [$inst getBBox]]} {
+      foreach iterm [$inst getITerms] {
+        add_net [$iterm getNet]
+      }
+    }
+  }
+  global_route -start_incremental
+  puts "eco-route: no access at $pin, [dict size $reroute] nets around it routed again"
+  dict for {name net} $reroute {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -resistance_aware -allow_congestion \
+    -congestion_iterations $::env(TOP_GRT_ITERATIONS)
+}
+check_antennas
+
+# fill again, in every flavour that the rows hold
+set fillers {}
+foreach flavour [concat $::env(TOP_VT) SLVT] {
+  set tag [asap7_tag $flavour]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Written before extraction, which drops the router's patches from the database.
+set final [file rootname $::env(STAGE_OUTPUT)]
+write_db $::env(STAGE_OUTPUT)
+write_def $final.def
+set filler_masters {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]]} {
+      lappend filler_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $filler_masters $final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $asap7_platform/rcx_patterns.rules
+write_spef $final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final.spef
+}
+top_figures "eco-route: extracted"
