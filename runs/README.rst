@@ -368,6 +368,24 @@ Figures come from the logs named in each record.
      - 1,326
      - 538 router violations
      - 26,671 cells at global route
+   * - ``top-r10``
+     - top
+     - routing ECO on ``top-r9`` with slew and setup repair (timed without wire on changed nets); 21 detailed-route passes, GDS; not signed off
+     - -762.1 extracted
+     - -32,948
+     - +1.72
+     - n/a
+     - 182 router violations
+     - 26,671 cells and 369 ECO buffers
+   * - ``top-r11``
+     - top
+     - routing ECO on ``top-r9`` without slew and setup repair; 21 detailed-route passes, GDS; sign-off items lvs, electrical and slack (clocks and routing stopped before they reported)
+     - -86.6 extracted
+     - -4,195
+     - +2.82
+     - n/a
+     - 213 router violations
+     - 26,671 cells and 15 ECO buffers
 
 Records
 -------
@@ -424,3 +442,5 @@ Records
 - ``top-r8.rst``: runs ``top-r8`` and ``top-r9``, windows of two pitches with and without a band
   of M3 and M5 at the tiles' edges; ``top-r9`` to GDS, its ECO and sign-off run, with
   ``top-r9.png``.
+- ``top-r10.rst``: runs ``top-r10`` and ``top-r11``, the routing ECO on ``top-r9``'s layout, the
+  study of the tile clock pins, and ``top-r11``'s sign-off items, with ``top-r11.png``.

@@ -1,5 +1,5 @@
-Top: routing ECO on the routed layout of top-r9 (run top-r10)
-=============================================================
+Top: routing ECO on the routed layout of top-r9 (runs top-r10 and top-r11)
+=========================================================================
 
 Run ``top-r10`` is the new ECO stage ``8_eco_route`` (``flow/top/eco_route.tcl``, ``make
 top-eco-route``) on the database of ``top-r9`` after its ECO by threshold voltage
@@ -123,3 +123,71 @@ all in the window; the near ports need the second buffer and the far ones only o
 The layout of ``top-r10`` was not signed off: its setup is far worse than ``top-r9``'s. It
 showed that more detailed-route passes close most of the edge violations, and what the slew
 repair must not do.
+
+Run top-r11: the same stage without slew and setup repair
+---------------------------------------------------------
+
+Run ``top-r11`` ran the stage again from ``7_eco`` of ``top-r9``, with slew and setup repair off
+(the default ``TOP_ECO_REPAIR=0``) and each port's synchroniser behind the buffers that
+``top-r10``'s extracted arrivals called for (the default ``TOP_ECO_SYNC_CHAIN``: two for ports 3
+and 4, near their leaf buffers, one for the others)::
+
+    make top-eco-route TOP_BUILD=build/top-v1 TILE_VIEWS=build/lef-v1 TOP_ROUTE_THREADS=7 \
+      TOP_DROUTE_END_ITER=7 TOP_ECO_THREADS=13
+
+From ``8_eco_route.log``::
+
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    eco-route: 26668 cells kept, 18 changed, 564 cells near them; 1056 nets to route again (918 of the cells, the rest of 559 entries in the router's report)
+
+With far fewer nets destroyed, the detailed router kept the rest of the wiring this time:
+5,536 violations after pass 0 (53,150 on ``top-r10``), 74 minutes for 21 passes at 13 threads::
+
+    pass          0      1    2    3    4    5    6    7    8    9   10   11   12   13   14   15   16   17   18   19   20
+    violations 5,536 1,103  903  608  561  548  514  491  470  461  448  389  302  258  248  229  226  285  235  221  213
+
+Of the 213 left (``8_eco_route.drc.rpt``), 201 lie within 3 um of a tile's east or west edge
+(shorts with the tile on M4 56, M6 38 and M2 34; M4 and M5 spacing 30 and 18; M4 end of line 13)
+and 12 are M6 shorts over the tiles. Fill placed again, then extracted::
+
+    eco-route: extracted: slow, 1870 top registers on clk, 504.6 to 556.0 ps, mean 529.9 ps
+    eco-route: extracted: slow, tile registers (clk pin and 213.6646 ps inside): 523.2, 521.7, 512.1, 516.1, 523.3, 521.6, 520.0, 520.3
+    worst slack max -86.56
+    tns max -4194.70
+    worst slack min 2.82
+
+Against ``top-r9``: setup -99.7 to -86.6 ps (the study's -86.6 ps), hold -0.00 to +2.82 ps at
+FF, the tile pins' spread 19.5 to 11.2 ps at SS, every top register within 504.6 to 556.0 ps of
+clock (port 4's synchroniser was at 454.4 ps), and 538 to 213 router violations. The TNS grew
+from -3,923 to -4,195 ps: moving tiles 0 and 1 later takes slack from the paths out of them.
+The slew misses at the link repeaters were not repaired. The GDS of ``8_eco_route`` was streamed
+with the tile's GDS of ``tile-r5``; picture: ``top-r11.png`` (``make top-picture-route
+TOP_BUILD=build/top-v1``). ``8_eco_route`` is the top's last stage since this run
+(``TOP_FINAL``).
+
+The tile clock study was run again with the committed scripts on ``7_eco`` of ``top-r9``
+(``flow/top/study/clock_pins.tcl``, then ``clock_offsets.py``), with the same figures::
+
+    offsets: best worst setup -85.4 ps with {'0': 14.3, '1': 14.3, '2': 4.4, '3': 7.4, '4': 0.0, '5': 0.0, '6': 3.3, '7': 3.0}
+    setup -86.6 ps, hold 11.8 ps, tile pin spread 11.4 ps: clock_trunk_2_0:L gen_tile_gate[1].tile_gate.gate:L
+    setup -86.6 ps, hold 11.8 ps, tile pin spread 11.6 ps: clock_trunk_2_0:L gen_tile_gate[0].tile_gate.gate:L gen_tile_gate[1].tile_gate.gate:L
+
+The stage's default is the second set, chosen before the first was listed beside it; both give
+the same worst setup.
+
+Sign-off items on top-r11
+-------------------------
+
+``signoff run signoff/monrovia.toml -D top=build/top-v1 -D top_final=8_eco_route --only
+slack,clocks,electrical,routing,lvs -j 14`` (no sign-off, by its own terms), stopped by a
+45-minute bound after lvs, electrical and slack had reported; the console is in
+``top-r11-signoff.txt``:
+
+- ``lvs``: 4 shorts (14 on ``top-r9``): VDD and VSS each to three link nets, and two between a
+  link net and a flit net; ``wells`` as on every top before (the ``tool:`` row).
+- ``slack``: setup -86.6 ps in func and bist at SS, ``gen_tile[6].tile/s3_out_flit[147]`` to
+  ``gen_tile[2].tile/s3_in_flit[147]``, 182 of 16,636 endpoints, 4.195 ns in all; 61 of 63 items
+  pass, hold among them (+2.8 ps at FF).
+- ``electrical``: 118 pins over the 0.32 ns slew limit at SS (``link_3623/A`` 0.413 ns), 7 at
+  TT and FF (``wire3528/A`` 0.374 and 0.380 ns).
+- ``clocks`` and ``routing`` had not reported; drc, ir and the other items were not run.

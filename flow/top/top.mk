@@ -1,6 +1,7 @@
 TOP_BUILD ?= build/monrovia
-# the top's last stage, which sign-off, flat timing, power and the scan and well checks read
-TOP_FINAL := 7_eco
+# the top's last stage, which sign-off, flat timing, power and the scan and well checks read:
+# the routing ECO since run top-r11
+TOP_FINAL := 8_eco_route
 TILE_VIEWS ?= build/monrovia_tile
 TOP_NORTH_BAND ?= 64
 TOP_STRIP_Y ?= 8 30 52
