@@ -176,7 +176,7 @@ The test command, which CI runs:
 
     make ci
 
-It passed in about 7 minutes on a fresh clone of commit `23ac3b7` with an empty HOME. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
+It passed in about 7 minutes on a fresh clone of commit `17c9918` with an empty HOME (the later commit changes the top's last stage, records and docs). It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
 line and branch coverage of the RTL, the tile's flow through global placement with its
 constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on its
 synthesised netlist), and the four-state reset test with its bad input. Other targets:
