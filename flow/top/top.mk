@@ -185,3 +185,28 @@ top-eco-route: top-eco
 	$(TOP_STAMPED) $(TOP_BUILD)/8_eco_route.gds $(TOP_BUILD)/8_eco_route.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
 	  flow/top/gds.sh flow/top/tile_cells.py -- \
 	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 8_eco_route $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
+
+# ECO on the routed database after the routing ECO (flow/top/eco_links.tcl): repeaters added on
+# the link chains whose tile input comes within TOP_LINK_MARGIN ps of missing setup at SS, or
+# that carry a pin over TOP_LINK_SLEW ps of slew, so that no segment runs longer than
+# TOP_LINK_SEGMENT um along its planned route; then the GDS.
+TOP_LINK_MARGIN ?= 10
+TOP_LINK_SLEW ?= 320
+TOP_LINK_SEGMENT ?= 100
+TOP_LINK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+TOP_LINK_REACH ?= 0
+TOP_LINK_GRT_ITERATIONS ?= 1
+TOP_LINK_ROUTE_END_ITER ?= 10
+.PHONY: top-eco-links
+top-eco-links: top-eco-route
+	$(TOP_STAMPED) $(TOP_BUILD)/9_eco_links.odb $(TOP_BUILD)/8_eco_route.odb $(TOP_BUILD)/8_eco_route.spef \
+	  $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
+	  flow/top/eco_links.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
+	  TOP_LINK_MARGIN=$(TOP_LINK_MARGIN) TOP_LINK_SLEW=$(TOP_LINK_SLEW) TOP_LINK_SEGMENT=$(TOP_LINK_SEGMENT) \
+	  TOP_LINK_BUFFER=$(TOP_LINK_BUFFER) TOP_LINK_REACH=$(TOP_LINK_REACH) TOP_LINK_GRT_ITERATIONS=$(TOP_LINK_GRT_ITERATIONS) TOP_DROUTE_END_ITER=$(TOP_LINK_ROUTE_END_ITER) \
+	  STAGE_INPUT=$(TOP_BUILD)/8_eco_route.odb STAGE_OUTPUT=$(TOP_BUILD)/9_eco_links.odb \
+	  openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit -log $(TOP_BUILD)/9_eco_links.log flow/top/eco_links.tcl
+	$(TOP_STAMPED) $(TOP_BUILD)/9_eco_links.gds $(TOP_BUILD)/9_eco_links.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
+	  flow/top/gds.sh flow/top/tile_cells.py -- \
+	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 9_eco_links $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
