@@ -379,13 +379,40 @@ Figures come from the logs named in each record.
      - 26,671 cells and 369 ECO buffers
    * - ``top-r11``
      - top
-     - routing ECO on ``top-r9`` without slew and setup repair; 21 detailed-route passes, GDS; sign-off items lvs, electrical and slack (clocks and routing stopped before they reported)
+     - routing ECO on ``top-r9`` without slew and setup repair; 21 detailed-route passes, GDS; full sign-off: 24 items pass, drc and clocks pass but for their stale pending rows; routing, lvs, slack and electrical open
      - -86.6 extracted
      - -4,195
      - +2.82
      - n/a
      - 213 router violations
      - 26,671 cells and 15 ECO buffers
+   * - ``top-r12``
+     - top
+     - link repeater ECO on ``top-r11``: 1,200 buffers on 380 chains, every segment over 100 um split; 11 detailed-route passes, extracted; not kept
+     - -1,631.7 extracted
+     - -67,934
+     - -0.32
+     - 686 (incremental global route)
+     - 588 router violations
+     - 1,200 buffers added
+   * - ``levels-r7``
+     - both
+     - flat timing and SLVT share on the top's ``8_eco_route`` of ``top-r11`` and the tile's ``7_eco``
+     - -136.3 at SS
+     - -243,891
+     - +13.5 at SS, +2.8 at FF
+     - n/a
+     - n/a
+     - insertion 595.3 ps, skew 134.9 ps; SLVT 12.09%
+   * - ``power-r6``
+     - both
+     - power of the three workloads on ``top-r11`` and ``tile-r3``, both levels extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 164.3 mW full; idle 4.5%, partial 31.2%
 
 Records
 -------
@@ -443,4 +470,8 @@ Records
   of M3 and M5 at the tiles' edges; ``top-r9`` to GDS, its ECO and sign-off run, with
   ``top-r9.png``.
 - ``top-r10.rst``: runs ``top-r10`` and ``top-r11``, the routing ECO on ``top-r9``'s layout, the
-  study of the tile clock pins, and ``top-r11``'s sign-off items, with ``top-r11.png``.
+  study of the tile clock pins, and ``top-r11``'s sign-off items, with ``top-r11.png``, and its full sign-off
+  (``top-r11-signoff-full.txt``).
+- ``top-r12.rst``: runs ``top-r12`` and ``top-r13``, the link repeater ECO on ``top-r11``'s layout.
+- ``levels-r7.rst``: run ``levels-r7`` (flat timing on ``top-r11``).
+- ``power-r6.rst``: run ``power-r6`` (power on ``top-r11``).

@@ -1,5 +1,5 @@
 Power of the three workloads on top-r11 (run power-r6)
-=====================================================
+======================================================
 
 Run ``power-r6`` (``make power-workloads POWER_BUILD=build/power-r6``, on commit ``c9852a6`` with
 the top's last stage ``8_eco_route``) ran the bench's full-load, partial and idle phases on a

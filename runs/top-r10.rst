@@ -1,5 +1,5 @@
 Top: routing ECO on the routed layout of top-r9 (runs top-r10 and top-r11)
-=========================================================================
+==========================================================================
 
 Run ``top-r10`` is the new ECO stage ``8_eco_route`` (``flow/top/eco_route.tcl``, ``make
 top-eco-route``) on the database of ``top-r9`` after its ECO by threshold voltage
@@ -191,3 +191,37 @@ slack,clocks,electrical,routing,lvs -j 14`` (no sign-off, by its own terms), sto
 - ``electrical``: 118 pins over the 0.32 ns slew limit at SS (``link_3623/A`` 0.413 ns), 7 at
   TT and FF (``wire3528/A`` 0.374 and 0.380 ns).
 - ``clocks`` and ``routing`` had not reported; drc, ir and the other items were not run.
+
+Full sign-off of top-r11
+------------------------
+
+``signoff run signoff/monrovia.toml -j 11`` with ``build/monrovia`` pointed at the build folder of
+``top-r11`` ran every item in 87 minutes; the console is in ``top-r11-signoff-full.txt``. It
+gives SIGNOFF FAIL, 24 items passed::
+
+    FAIL  drc          3 of 4 items passed, 1794 s
+            fail pending/*: nothing fails under the pending row monrovia:drc: remove the row
+    OPEN  lvs          5 of 7 items passed, 2033 s
+    OPEN  electrical   10 of 19 items passed, 2643 s
+    OPEN  slack        61 of 63 items passed, 2643 s
+    FAIL  clocks       24 of 25 items passed, 4263 s
+            fail pending/*: nothing fails under the pending row monrovia:clocks: remove the row
+    PASS  ir           2 of 2 items passed, 4472 s
+    OPEN  routing      4 of 16 items passed, 5180 s
+    SIGNOFF FAIL monrovia (not signed off): 24 passed; failed: drc, clocks; open: routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+- ``drc``: the judged rules pass on the 486 windows that the deck ran (0 markers; 407,437 in 19
+  rules that stock blocks break too, not judged); the item failed only on its pending row, which
+  was then removed.
+- ``clocks``: every item passes: port skew of ``clk`` 23.7 ps at SS against 47.15 ps (40.2 ps at
+  FF), clock slew 28.5 ps at TT against 60 ps on 1,955 pins; the item failed only on its pending
+  row, which was then removed. The routing ECO's buffers for the port reset synchronisers closed
+  it.
+- ``ir``: 1.35% on VDD and 1.75% on VSS against 1.8%.
+- ``lvs``, ``slack`` and ``electrical`` as in the stopped run above. ``routing``: 235 rule
+  violations in the item's own count (Short on M2 46, M3 2, M4 57, M5 3, M6 59; spacing on M4 30,
+  M5 18, M6 3; end of line on M4 13 and M6 2; end-of-line keep-out on M6 2), 218 of them within
+  3 um of a tile's east or west edge and 17 over the tiles (counted from the item's list of
+  locations), and 21 shorts.
+- ``lvs:wells``, a ``tool:`` row, was tried again with signoff 1.6d and reports the same 1,392
+  n-wells inside the tiles.

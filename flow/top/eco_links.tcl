@@ -17,6 +17,13 @@
 # detailed route. Changed nets are timed without wire until the layout is extracted again at
 # the end.
 #
+# Segments that end at a tile pin take buffers only with TOP_LINK_PIN_SEGMENTS=1. Run top-r12
+# split them too (380 chains, 1,200 buffers): 133 of its 705 new or rerouted nets at a tile pin
+# came out of the detailed route with over 2.5 times the capacitance of their straight path,
+# up to 139 fF and 13.6 kohm for 73 um, since the channels that they must cross are full at
+# global route, and its extracted setup fell to -1,631.7 ps (runs/top-r12.rst). Of its 1,695
+# nets between two band cells, 27 did.
+#
 # The incremental global route runs TOP_LINK_GRT_ITERATIONS rounds against overflow. A first
 # try on top-r11's layout with a margin of 25 ps and a slew bound of 300 ps chose 723 chains and
 # put 2,317 buffers on them; with three rounds its 4,634 new nets kept the global route in maze
@@ -194,6 +201,10 @@ proc segment_points {from to} {
   lassign $from kind_from - out_from
   lassign $to kind_to in_to -
   if {$kind_from eq "pin" && $kind_to eq "pin"} {
+    return {}
+  }
+  # a segment that ends at a tile pin runs through a channel (see the header)
+  if {!$::env(TOP_LINK_PIN_SEGMENTS) && ($kind_from eq "pin" || $kind_to eq "pin")} {
     return {}
   }
   # the band point of each end: a buffer's own place; a pin's channel at the buffer's height

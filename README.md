@@ -21,22 +21,24 @@ routing ECO (run `top-r11`, `8_eco_route`, the top's last stage): tiles 0 and 1 
 three clock cells in LVT, the port reset synchronisers on buffers of their own, and the nets
 with router violations routed again over 21 passes. It leaves 213 router violations, 201 of them
 at the tiles' east and west edges, setup -86.6 ps on the stage-3 links across tiles and hold
-+2.82 ps at FF after extraction (`runs/top-r10.rst`). Flat timing across both levels on `top-r9`
-gives -153.4 ps of setup at SS, hold +13.5 ps at SS and -0.0 ps at FF, clock insertion 592.8 ps
-(limit 595, met) and skew 140.1 ps against 100, flat at SS (run `levels-r6`); it was not run
-again on `top-r11`. The tile's LEF draws windows two track pitches
++2.82 ps at FF after extraction (`runs/top-r10.rst`). Flat timing across both levels on
+`top-r11` gives -136.3 ps of setup at SS, hold +13.5 ps at SS and +2.8 ps at FF, clock insertion
+595.3 ps (limit 595, missed by 0.3 ps) and skew 134.9 ps against 100, flat at SS (run
+`levels-r7`). The tile's LEF draws windows two track pitches
 wide in its M4 and M6 obstruction around the east and west link pins: with the pins drawn
 along their wires (`top-r6`) the global route's overflow rose ninefold, and with windows of
 one pitch (`top-r7`) the detailed router left 16,684 violations at those edges after four
 passes, since the obstruction counts as wide metal (`runs/top-r7.rst`, `runs/top-r8.rst`).
-The top's full sign-off ran on `top-r9` (`runs/top-r9-signoff.txt`) and gives SIGNOFF FAIL:
-22 items pass; open are routing (581 violations), drc (2 judged rules on the windows it ran),
-lvs (14 shorts, and the wells count that the tool cannot make at the top), slack (setup only),
-clocks (the port reset synchronisers), electrical (117 slew misses at SS); `ir` failed only on
-its pending row, which the drop (1.75% at worst) made obsolete and which was then removed.
-On `top-r11` only lvs (4 shorts), electrical (118 slew misses at SS) and slack (setup -86.6 ps,
-hold passing) reported (`runs/top-r11-signoff.txt`); clocks and routing had not reported when
-that run was stopped at 45 minutes, and the full sign-off of that layout has not run.
+The top's full sign-off on `top-r11` (`runs/top-r11-signoff-full.txt`) gives SIGNOFF FAIL with
+24 items passed: `drc` (the judged rules clean on the windows it ran) and `clocks` (port skew
+23.7 ps against 47.15 ps, clock slew 28.5 ps against 60 ps) failed only on their pending rows,
+which were then removed; open are routing (235 rule violations, 218 of them within 3 um of a tile's east or west edge and
+17 over the tiles, and 21 shorts), lvs (4 shorts, and the wells count that the tool cannot make at the top),
+slack (setup -86.6 ps) and electrical (118 slew misses at SS); `ir` passes (1.35% on VDD, 1.75%
+on VSS). A link repeater ECO on that layout (`make top-eco-links`, run `top-r12`) made setup far
+worse, -1,631.7 ps, since the nets that it routed again through the full channels came out with up
+to eight times the capacitance of a straight route; it is not part of the flow's last stage
+(`runs/top-r12.rst`).
 Every open item stands in `signoff/pending`. The figures below name the run that gave each one;
 the records in [runs/](runs/README.rst) say which sources each run used.
 
@@ -50,20 +52,20 @@ run `top-g8`). Later RTL changes need a reason from a report, a review or a fail
 | throughput, full load | at least 134 GB/s | 135.74 GB/s | bench `+test=workload` |
 | conflict-free read latency | at most 14 cycles | 11 | bench `+test=latency` |
 | core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +7.4 ps (sign-off, an output; +11.0 ps inside) | `tile-eco`, `tile-r3` |
-| | | top -86.6 ps after its routing ECO, extracted (-99.7 ps at sign-off on `top-r9`); flat -153.4 ps on `top-r9` (links across tiles) | `top-r11`, `top-r9`, `levels-r6` |
+| | | top -86.6 ps at sign-off after its routing ECO (-99.7 ps on `top-r9`); flat -136.3 ps (links across tiles) | `top-r11`, `levels-r7` |
 | placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top +0.08 ps (wires estimated on M4 and M5) | `tile-p2`, `top-r5` |
 | tile size | about 25,000 cells | 24,953 synthesised; 36,754 routed, 7,644 of them hold buffers | `tile-r2`, `tile-r3` |
 | top size of its own | about 15,000 cells | 12,064 synthesised; 25,511 placed with 11,016 repeaters (`top-r3`); 27,057 routed without fill and taps (`top-r5`; 28,116 on `top-r4`) | `top-r3`, `top-r5` |
 | tile utilisation | 52% | 54% placed; 65.8% routed | `tile-p2`, `tile-r3` |
-| SLVT share, both levels | at most 25% | 12.09% of 320,703 cells: eight tiles of `7_eco` and the top's `7_eco` | `levels-r6` |
+| SLVT share, both levels | at most 25% | 12.09% of 320,718 cells: eight tiles of `7_eco` and the top's `8_eco_route` | `levels-r7` |
 | top global route | no overflow | 1,326 after repair (1,475 on `top-r5`) | `top-r9` |
-| hold at SS and FF, every mode | slack at least 0 | tile +3.9 ps (sign-off); top +2.82 ps at FF after its routing ECO, extracted; flat on `top-r9` +13.5 ps at SS and -0.0 ps at FF (a miss under 0.05 ps) | `tile-r3`, `top-r11`, `levels-r6` |
-| clock insertion from the `clk` pin | at most 595 ps, late-derated | 592.8 ps at a counter register of the top, flat at SS (647.8 ps on `levels-r5`, 757.8 ps with the builder's own tree on `levels-r3`) | `levels-r6` |
-| skew across all tiles | at most 100 ps | 140.1 ps flat at SS, 89.9 ps at FF; 52.0 ps nominal inside a tile | `levels-r6`, `tile-r3` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.515% (VSS), 0.493% (VDD); top 1.35% (VDD) and 1.75% (VSS) at sign-off (3.17% and 3.42% on `top-r4`, whose M7 straps were half as dense) | `tile-r3`, `top-r9` |
-| idle and partial-load power | at most 15% and 40% of full load | 4.5% and 31.2% of 164.7 mW (both levels extracted) | `power-r5` |
-| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top 213 router violations after its routing ECO and 4 shorts in `lvs` (`top-r11`); 2 judged rules failing in `drc` (5 markers) on a fifth of its windows on `top-r9`, not run on `top-r11` (on `top-r4`: 3,218, 166 and 11 of 14) | `tile-r5`, `top-r11`, `top-r9` |
-| scan shift, every chain | all chains shift | tile 4 chains of `7_eco`: pass; top's 3 chains and the 32 tile chains through it: 83 of 83 pass | `tile-r3`, `top-r9` |
+| hold at SS and FF, every mode | slack at least 0 | tile +3.9 ps (sign-off); top +2.8 ps at FF at sign-off after its routing ECO; flat +13.5 ps at SS and +2.8 ps at FF | `tile-r3`, `top-r11`, `levels-r7` |
+| clock insertion from the `clk` pin | at most 595 ps, late-derated | 595.3 ps at a register of tile 0, flat at SS, missed by 0.3 ps since the routing ECO clocks tiles 0 and 1 about 19 ps later (592.8 ps on `levels-r6`, 647.8 ps on `levels-r5`, 757.8 ps with the builder's own tree on `levels-r3`) | `levels-r7` |
+| skew across all tiles | at most 100 ps | 134.9 ps flat at SS, 83.7 ps at FF; 52.0 ps nominal inside a tile | `levels-r7`, `tile-r3` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.515% (VSS), 0.493% (VDD); top 1.35% (VDD) and 1.75% (VSS) at sign-off (3.17% and 3.42% on `top-r4`, whose M7 straps were half as dense) | `tile-r3`, `top-r11` |
+| idle and partial-load power | at most 15% and 40% of full load | 4.5% and 31.2% of 164.3 mW (both levels extracted) | `power-r6` |
+| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top: `drc` passes its judged rules on the fifth of its windows that the deck ran; 213 router violations after its routing ECO (235 in sign-off's own count, and 21 shorts) and 4 shorts in `lvs` | `tile-r5`, `top-r11` |
+| scan shift, every chain | all chains shift | tile 4 chains of `7_eco`: pass; top's 3 chains and the 32 tile chains through it: 83 of 83 pass | `tile-r3`, `top-r11` |
 
 ## Design review findings
 
@@ -79,7 +81,7 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
 | 6 | `rst_n` between edges accepts a request | `+test=core_reset` | pass |
 | 7 | channel escape at 156% | top global route | channels 613 overflow after repair (`top-r5`; 1,379 on `top-g8`) |
 | 8 | north band too small, repeaters unbudgeted | top global route, placed cell count | band clear in `top-g8` at 64 um |
-| 9 | skew budget without OCV | flat timing at SS | 140.1 ps against 100 on the routed levels (`levels-r6`) |
+| 9 | skew budget without OCV | flat timing at SS | 134.9 ps against 100 on the routed levels (`levels-r7`) |
 | 10 | tile utilisation | tile placement | 54% placed, 65.8% routed |
 | 11 | wake flops clocked at the root | `+test=wake`, top timing after the tree | wake paths pass after the tree (`top-r1`) |
 | 12 | asynchronous reset into core flops | `+test=core_reset`, sign-off crossings | pass |
@@ -97,49 +99,56 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
   without wire, since its SPEF is gone and placement estimates beside the SPEF stopped the first
   `insert_buffer` (EST-0104). On `top-r10` that repair put 348 buffers on the links, some a
   `BUFx2` beside a tile's output, and setup read -762 ps once extracted; it is off by default,
-  so the 117 slew misses at the link repeaters (`top-r9`) have no repair yet.
-- The top's full sign-off ran on `top-r9` (`runs/top-r9-signoff.txt`, `runs/top-r8.rst`): it
-  fails `slack`, `electrical`, `clocks`, `lvs` (14 shorts, one of them VDD to VSS through two
-  link nets), `drc` (M6.AUX.3, 4 markers, and V4.S.1-2-3, 1, on the 486 windows it ran) and
-  `routing` (581). On `top-r11` only lvs, electrical and slack reported (`runs/top-r11-signoff.txt`; clocks and
-  routing were started and had not reported at 45 minutes); drc, ir and the other items were not
-  run on it. Power was not measured again with the project's own
-  workloads since `power-r5`, nor flat timing since `levels-r6` (both on `top-r9` or before).
+  so the 118 slew misses at the link repeaters (`top-r11`) have no repair yet.
+- The link repeater ECO (`make top-eco-links`, `9_eco_links`) is not part of the flow's last
+  stage. On `top-r12` it split every link segment over 100 um on 380 chains, and the nets that it
+  routed again from a tile's pin through the channels came out with up to eight times the
+  capacitance of a straight route (133 of 705), so setup fell to -1,631.7 ps
+  (`runs/top-r12.rst`). A segment at a tile pin is now split only with
+  `TOP_LINK_PIN_SEGMENTS=1`. The top has no rows in its channels, so no buffer can stand beside
+  a tile's pin, and the tile's output drives the whole first segment (393 ps of
+  clock-to-output into 49 fF on the worst path, against 339 ps into 1.44 fF in its view).
+- The top's full sign-off on `top-r11` (`runs/top-r11-signoff-full.txt`, `runs/top-r10.rst`)
+  leaves `slack`, `electrical`, `lvs` (4 shorts: VDD and VSS each to three link nets, and two
+  between a link net and a flit net) and `routing` open; `drc` and `clocks` pass once their
+  stale pending rows are gone. The `drc` deck ran on 486 of the die's 2,430 windows, as the
+  command chooses; the others were not checked.
 - The `lvs` item counts as taps only the tap cells that the top places itself
   (`TAPCELL_ASAP7_75t_R`), so it reports every row inside the eight tiles, which the tiles'
   own `TAPCELL_ASAP7_75t_L` tie, as untied. This stands in `signoff/pending` as a `tool:` row;
   `make wells-top` stands in for it (every n-well of the merged GDS must touch a tap cell's
   n-well: 0 of 4,273 untied on `top-r5`), and `make wells-top-bad` shows it failing once the
   tiles' taps are cleared (1,416 untied).
-- Timing at the top: setup -86.6 ps after the routing ECO, extracted (-99.7 ps at sign-off on
-  `top-r9`), on the stage-3 links across the tiles only, both ways between tiles i and i^4
-  (-153.4 ps flat on `top-r9`, on a stage-2 to stage-3 link). No clock offset can do better than
+- Timing at the top: setup -86.6 ps at sign-off after the routing ECO (-99.7 ps on `top-r9`),
+  on the stage-3 links across the tiles only, both ways between tiles i and i^4 (-136.3 ps flat
+  on `top-r11`, on a stage-2 to stage-3 link; flat reads each tile's own clock arrivals, where
+  the tile's view gives one insertion). No clock offset can do better than
   -85.4 ps there (`runs/top-r10.rst`); sizing and flavour gained nothing more. The plan keeps
   three cycles of the read latency (11 of 14 used) for link pipeline registers, which these
   links now call for; none has been added. On `top-r5`'s worst link
   the tile's clock-to-output (380 ps) and input setup (242 ps) left 321 ps, before uncertainty
   and skew, for three repeaters and their wires across half the block, which took 353 ps
-  (`runs/top-r5.rst`). Hold passes at sign-off in every mode; flat at FF it reads -0.0 ps, a
-  miss under 0.05 ps (`levels-r6`).
-- The clock: flat insertion 592.8 ps meets its 595 ps by 2.2 ps, and skew 140.1 ps misses its
-  100 ps at SS (`levels-r6`; 647.8 and 145.8 ps on `levels-r5`). Each tile's own registers spread
+  (`runs/top-r5.rst`). Hold passes at sign-off in every mode, and flat (+2.8 ps at FF,
+  `levels-r7`).
+- The clock: flat insertion 595.3 ps misses its 595 ps by 0.3 ps, since the routing ECO clocks
+  tiles 0 and 1 about 19 ps later for setup on the stage-3 links (592.8 ps on `levels-r6`), and
+  skew 134.9 ps misses its 100 ps at SS (`levels-r7`; 140.1 ps on `levels-r6`). Each tile's own registers spread
   over about 128 ps derated at SS, most of the skew. `TILE_CLOCK_BALANCE=1` balanced the tile's
   registers by clock gate to 21.5 ps at SS on the tree alone (`runs/tile-clock-trials.rst`), but
   has not been through a route, and the tile's ECO gives clock gates SLVT twins, which undoes
   part of it. At the top, sign-off's `clocks` failed on `top-r9` on the port reset synchronisers'
   clock (port skew 73.7 ps against 47.15 ps, clock slew 183.4 ps at TT against 60 ps). The routing
-  ECO gave each synchroniser buffers of its own; on `top-r11`'s extraction every top register is
-  clocked within 504.6 to 556.0 ps at SS against a mean of 529.9 ps, but the `clocks` item has
-  not reported on that layout.
+  ECO gave each synchroniser buffers of its own, and on `top-r11` the item passes (port skew
+  23.7 ps at SS, clock slew 28.5 ps at TT).
 - Run `top-r5` is commit `68b4910`: its stages up to global route ran on the scripts of
   `452e01a`, and its detailed route on those of `68b4910`, which changes only the route stage.
-- Static IR at the top meets its 1.8%: 1.35% on VDD and 1.75% on VSS at sign-off on `top-r9`,
+- Static IR at the top meets its 1.8%: 1.35% on VDD and 1.75% on VSS at sign-off on `top-r11`,
   with M7 straps of each net 5.4 um apart (3.17% and 3.42% on `top-r4` with 10.8 um).
 - The tile's ECO gave 13 clock gates SLVT twins, which brought their registers' clock 11 ps
   earlier and widened the tile's spread from 40.9 to 52.0 ps at SS.
 - The 7,644 hold buffers that make the tile's shift paths pass at FF take its utilisation to 66%.
 - The power figures come from the top's layout with its router violations left
-  (`runs/power-r5.rst`).
+  (`runs/power-r6.rst`).
 - The 10-bit age rests on a measured bound, not a proof: the hot-spot run's longest read latency
   is 54 cycles against a window of 512, and every node asserts that the ages it compares differ
   by less than 256 (the specification, section Age).
@@ -187,7 +196,9 @@ tile), `make tile-finish tile-views` (the routed tile and its views), `make tile
 `make tile-release tile-release-check tile-release-check-bad` (the released views in
 `views/monrovia_tile`, their comparison with a rebuilt tile, and that comparison failing on a bad copy),
 `make top-eco` (the top's ECO by threshold voltage, `7_eco`), `make top-eco-route` (the
-top's routing ECO, `8_eco_route`, its last stage),
+top's routing ECO, `8_eco_route`, its last stage), `make top-eco-links` (repeaters added on the
+links that miss setup or slew, `9_eco_links`; tried in `top-r12` and `top-r13`, not the last
+stage),
 `make scan-shift-tile scan-shift-top`, `make levels-flat-ss levels-flat-ff levels-slvt` (flat
 timing and the SLVT share of both levels), `make power-workloads` (power of the three
 workloads), `make wells-top wells-top-bad` (the top's n-well ties) and `make signoff` (both
