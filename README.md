@@ -185,7 +185,7 @@ The test command, which CI runs:
 
     make ci
 
-It passed in about 7 minutes on a fresh clone of commit `17c9918` with an empty HOME (the later commit changes the top's last stage, records and docs). It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
+It passed in about 10 minutes on a fresh clone of commit `019051d` with an empty HOME, while a detailed route of the top used 13 of the machine's 15 cores. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
 line and branch coverage of the RTL, the tile's flow through global placement with its
 constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on its
 synthesised netlist), and the four-state reset test with its bad input. Other targets:
