@@ -395,6 +395,15 @@ Figures come from the logs named in each record.
      - 686 (incremental global route)
      - 588 router violations
      - 1,200 buffers added
+   * - ``top-r13``
+     - top
+     - link repeater ECO on ``top-r11``: 495 buffers on band segments of 342 chains, segments at tile pins left alone; 17 detailed-route passes, extracted; not adopted
+     - -93.3 extracted
+     - -2,857
+     - -0.63
+     - 0 (incremental global route)
+     - 149 router violations
+     - 495 buffers added
    * - ``levels-r7``
      - both
      - flat timing and SLVT share on the top's ``8_eco_route`` of ``top-r11`` and the tile's ``7_eco``

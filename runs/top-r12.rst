@@ -80,3 +80,47 @@ The channels that a pin's net must cross are full at global route, so a net whos
 destroyed there is routed around them. The layout of ``top-r12`` is not kept as a stage; its
 database was moved out of the build folder. The stage now splits segments at tile pins only
 with ``TOP_LINK_PIN_SEGMENTS=1`` (off by default), and runs 16 detailed-route passes by default.
+
+Run top-r13: band segments only
+-------------------------------
+
+The same command on the script of commit ``019051d``, whose defaults leave segments at tile pins
+alone (``TOP_LINK_PIN_SEGMENTS=0``) and run 16 detailed-route passes
+(``TOP_LINK_ROUTE_END_ITER=16``); the other settings as in ``top-r12``. From its log::
+
+    eco-links: 380 chains chosen, 280 by setup slack under 10 ps, 100 more by slew over 320 ps
+    eco-links: 495 buffers on 495 segments of 342 chains
+    eco-links: 495 new cells, 1040 cells near them; 2032 nets to route (1537 of them lost their wires)
+    [INFO GRT-0009] rerouting 990 nets.
+    Total overflow 0; wirelength of the rerouted nets 87,922 um
+
+The global route had no overflow and its 990 nets average 89 um, the length of their straight
+paths. The detailed router ran the whole top again from its first pass, 74 minutes for 17
+passes at 13 threads::
+
+    pass          0      1    2    3    4    5    6    7    8    9   10   11   12   13   14   15   16
+    violations 27,180 1,011  702  250  233  225  223  219  218  217  217  210  167  167  160  151  149
+
+Extracted::
+
+    eco-links: extracted: slow, 1870 top registers on clk, 505.2 to 564.4 ps, mean 531.4 ps
+    eco-links: extracted: slow, tile registers (clk pin and 213.6646 ps inside): 524.2, 522.7, 512.3, 516.2, 526.9, 525.2, 520.6, 521.0
+    worst slack max -93.27
+    tns max -2857.36
+    worst slack min -0.63
+
+Against ``top-r11``: router violations 213 to 149 and setup TNS -4,195 to -2,857 ps, but the worst
+setup -86.6 to -93.3 ps and hold +2.82 to -0.63 ps at FF (``counters.gen_counter[13]``'s scan
+input, a path that the ECO did not touch; the detailed router routed the whole top again, the
+clock nets among them, and tiles 4 and 5 are clocked about 3.6 ps later at SS). On the worst
+path (tile 6 to tile 2) the middle segment was split as planned: 38.4 fF and 3,452 ohm became
+24.9 fF and 1,933 ohm plus 16.9 fF and 2,340 ohm, yet the path arrives 6.9 ps later, since the
+new buffer's delay outweighs what the shorter wires save. The segments at the pins, where the
+tile's output drives 48.8 fF and the last repeater drives 42.2 fF into the tile, are unchanged.
+
+``top-r13`` is not adopted: its worst setup and its hold are worse than ``top-r11``'s, and
+sign-off was not run on it. Its layout stays in the build folder as ``9_eco_links``, which no
+later stage reads. What it shows: at these lengths a third repeater on the band does not pay;
+the loss is at the two segments that cross a channel to a tile's pin, which this stage cannot
+reach without rows in the channels, and the pipeline registers that the plan keeps three
+latency cycles for remain the fix that it names.

@@ -189,7 +189,9 @@ top-eco-route: top-eco
 # ECO on the routed database after the routing ECO (flow/top/eco_links.tcl): repeaters added on
 # the link chains whose tile input comes within TOP_LINK_MARGIN ps of missing setup at SS, or
 # that carry a pin over TOP_LINK_SLEW ps of slew, so that no segment runs longer than
-# TOP_LINK_SEGMENT um along its planned route; then the GDS.
+# TOP_LINK_SEGMENT um along its planned route; then the GDS. Not the top's last stage: on
+# top-r11's layout it left the worst setup at -1,631.7 ps with segments at tile pins split
+# (top-r12) and at -93.3 ps without (top-r13, the defaults), against -86.6 ps (runs/top-r12.rst).
 TOP_LINK_MARGIN ?= 10
 TOP_LINK_SLEW ?= 320
 TOP_LINK_SEGMENT ?= 100

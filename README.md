@@ -35,10 +35,11 @@ The top's full sign-off on `top-r11` (`runs/top-r11-signoff-full.txt`) gives SIG
 which were then removed; open are routing (235 rule violations, 218 of them within 3 um of a tile's east or west edge and
 17 over the tiles, and 21 shorts), lvs (4 shorts, and the wells count that the tool cannot make at the top),
 slack (setup -86.6 ps) and electrical (118 slew misses at SS); `ir` passes (1.35% on VDD, 1.75%
-on VSS). A link repeater ECO on that layout (`make top-eco-links`, run `top-r12`) made setup far
-worse, -1,631.7 ps, since the nets that it routed again through the full channels came out with up
-to eight times the capacitance of a straight route; it is not part of the flow's last stage
-(`runs/top-r12.rst`).
+on VSS). A link repeater ECO on that layout (`make top-eco-links`) made setup far worse in run
+`top-r12` (-1,631.7 ps), since the nets that it routed again through the full channels came out
+with up to eight times the capacitance of a straight route, and in run `top-r13`, on the band
+alone, left the worst setup at -93.3 ps and hold at -0.63 ps; it is not part of the flow's last
+stage (`runs/top-r12.rst`).
 Every open item stands in `signoff/pending`. The figures below name the run that gave each one;
 the records in [runs/](runs/README.rst) say which sources each run used.
 
@@ -108,6 +109,10 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
   `TOP_LINK_PIN_SEGMENTS=1`. The top has no rows in its channels, so no buffer can stand beside
   a tile's pin, and the tile's output drives the whole first segment (393 ps of
   clock-to-output into 49 fF on the worst path, against 339 ps into 1.44 fF in its view).
+  On `top-r13` it split only the segments between two band cells (495 buffers): router
+  violations fell from 213 to 149 and setup TNS from -4,195 to -2,857 ps, but the worst setup
+  went from -86.6 to -93.3 ps and hold at FF from +2.82 to -0.63 ps, so it was not adopted and
+  not signed off. A third repeater on the band does not pay at these lengths.
 - The top's full sign-off on `top-r11` (`runs/top-r11-signoff-full.txt`, `runs/top-r10.rst`)
   leaves `slack`, `electrical`, `lvs` (4 shorts: VDD and VSS each to three link nets, and two
   between a link net and a flit net) and `routing` open; `drc` and `clocks` pass once their
