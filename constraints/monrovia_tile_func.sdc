@@ -37,10 +37,20 @@ set near_inputs [get_ports {s1_in_* r3_in_*}]
 set_input_delay {*}$outside -max 190 $near_inputs
 set_input_delay {*}$outside -min 0 $near_inputs
 
-# stage-2 and stage-3 links, through the top's bands
-set far_inputs [get_ports {s2_in_* s3_in_* r1_in_* r2_in_*}]
+# stage-2 links, through the top's bands
+set far_inputs [get_ports {s2_in_* r2_in_*}]
 set_input_delay {*}$outside -max 390 $far_inputs
 set_input_delay {*}$outside -min 0 $far_inputs
+
+# The stage-3 and return stage-1 links (partner i^4) end in the link register and the stop
+# register at their pins, with only the take condition of the link register's clock gate
+# between. As for the reset below, 680 ps of the cycle go to the partner and the top's wire.
+# Their minimum of 30 ps is the partner's register and at least two of the top's repeaters
+# at FF. With 0 the ungated link registers, clocked 46 ps after the mean at FF, missed hold by
+# 4.8 ps (run tile-r6); the top times hold at these pins against the tile's view.
+set register_inputs [get_ports {s3_in_* r1_in_*}]
+set_input_delay {*}$outside -max 680 $register_inputs
+set_input_delay {*}$outside -min 30 $register_inputs
 
 # every link output leaves a register
 set link_outputs [get_ports {s1_out_* s2_out_* s3_out_* r1_out_* r2_out_* r3_out_*}]

@@ -28,5 +28,9 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# the links into link registers keep their minimum of the functional mode
+set_input_delay {*}$outside -min 30 [get_ports {s3_in_* r1_in_*}]
+
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

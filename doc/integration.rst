@@ -15,8 +15,8 @@ Outline and pins
    * - item
      - value
    * - outline
-     - 844 x 250 um (planned). The width follows the tile, and the first placement may make it
-       about 902 x 254 um.
+     - 939.17 x 270.44 um (run top-r14), from a tile of 103.896 x 100.440 um. The plan's first
+       outline was 844 x 250 um.
    * - north edge
      - the eight requester ports, 2,176 pins on M5, port p above tile p from west to east
    * - south edge

@@ -86,8 +86,8 @@ Writes return nothing.
 
 A port accepts at most one request a cycle. With no conflicts in the network, every port sustains
 one accepted request a cycle indefinitely, and a read accepted at edge n gives ``rsp_valid`` high in
-the cycle after edge n+11, so the requester samples it at edge n+12. The latency L of a read is
-counted from the accepting edge to the edge after which ``rsp_valid`` is high: L = 11 without
+the cycle after edge n+13, so the requester samples it at edge n+14. The latency L of a read is
+counted from the accepting edge to the edge after which ``rsp_valid`` is high: L = 13 without
 conflicts, and never more than 14 without conflicts. Under conflicts L has no fixed bound, but every
 read returns.
 

@@ -85,6 +85,12 @@ Flits
 Pipeline
 --------
 
+The links between tiles i and i^4, at request stage 3 and at return stage 1, are the longest of
+the block. Each of these two node outputs takes both its inputs through a link register: the cross
+input's at the receiving tile's pins, and the straight input's beside it, so that both inputs
+arrive with the same delay and a load that meets no conflict in any one cycle meets none from one
+cycle to the next. The other node outputs have none.
+
 .. list-table::
    :header-rows: 1
 
@@ -101,29 +107,39 @@ Pipeline
      - request stage-2 output
      - ``spx_node``, partner i^2
    * - 3
+     - stage-3 link register, straight or cross
+     - ``spx_node`` (``STRAIGHT_REGISTER``, ``CROSS_REGISTER``)
+   * - 4
      - request stage-3 output
      - ``spx_node``, partner i^4
-   * - 4
+   * - 5
      - bank register, drives the SRAM pins
      - ``spx_bank_ctrl``
-   * - 5
+   * - 6
      - SRAM access
      - ``fakeram_256x128``
-   * - 6
+   * - 7
      - read-data register
      - ``spx_bank_ctrl``
-   * - 7, 8, 9
+   * - 8
+     - return stage-1 link register, straight or cross
+     - ``spx_node`` (``STRAIGHT_REGISTER``, ``CROSS_REGISTER``)
+   * - 9, 10, 11
      - return stage-1, -2, -3 outputs
      - ``spx_node``, partners i^4, i^2, i^1
-   * - 10
+   * - 12
      - reorder buffer entry
      - ``spx_reorder_buffer``
-   * - 11
+   * - 13
      - ``rsp_valid``, ``rsp_rdata`` register
      - ``spx_reorder_buffer``
 
-A conflict-free read has a latency of 11 cycles against the bound of 14. No link pipeline register
-is used: the three spare cycles stay unused.
+A conflict-free read has a latency of 13 cycles against the bound of 14. Two of the three spare
+cycles hold the two link registers; one is left. The link registers were added because the top's
+timing after routing missed setup on exactly these links, by 86.6 ps on the stage-3 flits and
+58.2 ps on the return stage-1 flits at SS, with the stop of return stage 1 missing by 11.5 ps (the
+project's sign-off of the top on run top-r11, before the registers). A write reaches its bank at
+edge 5.
 
 Node outputs
 ------------
@@ -146,27 +162,55 @@ Flow control
 ------------
 
 Every link uses a registered stop. A node computes, for each input queue, the count it will hold
-after the current edge, and registers ``stop = (next count >= DEPTH - INFLIGHT)``. The upstream
-register sends a flit only while the target's stop is low and otherwise holds it. Since the stop is
-registered from the next count, at most one flit is in flight when it rises and ``INFLIGHT`` is 0,
-except at return stage 1: there the decision to send is taken when a read enters the bank register,
-three registers (bank register, SRAM, read-data register) before the flit reaches the queue, so
-``INFLIGHT`` is 3. No ready signal crosses a tile boundary combinationally.
+after the current edge, and registers ``stop = (next count >= DEPTH - INFLIGHT - S - L)``. The
+upstream register sends a flit only while the stop it sees is low and otherwise holds it. Since the
+stop is registered from the next count, at most one flit is in flight when it rises and
+``INFLIGHT`` is 0, except at return stage 1: there the decision to send is taken when a read enters
+the bank register, three registers (bank register, SRAM, read-data register) before the flit
+reaches the queue, so ``INFLIGHT`` is 3. No ready signal crosses a tile boundary combinationally.
+
+The two node outputs with link registers add two terms. ``L`` is 1 for an input that passes a
+link register, which holds one more flit. ``S`` is 1 for a cross input whose stop reaches the sender
+through a register at the sender's pin (``s3_stop_seen`` in front of request stage 2,
+``r1_stop_seen`` in front of request stage 3), so one more flit may be sent after the stop rises.
+A link register takes a flit only under the same rule as the node would: at request stage 3, where
+the sender holds under the stop, while the stop the sender sees is low. For the cross input that is
+the node's own copy of its stop, delayed by one register as the sender's is, so the two tiles agree
+on every flit that moves. A straight link register has a clock gate, opened only for a flit it
+takes. A cross link register loads every cycle, because the take condition arrives over the link
+too late for a clock gate's enable, and its flit only changes when the sender loads a new one.
+Both stop registers and the copy are reset with the tile.
 
 .. list-table:: Replay queue depths
    :header-rows: 1
 
-   * - node output
-     - DEPTH per input
+   * - node output and input
+     - DEPTH
+     - INFLIGHT, S, L
      - stop when the next count reaches
-   * - request stages 1, 2, 3
+   * - request stages 1 and 2, both inputs
      - 2
+     - 0, 0, 0
      - 2
-   * - return stage 1
-     - 4
+   * - request stage 3, straight
+     - 2
+     - 0, 0, 1
      - 1
-   * - return stages 2, 3
+   * - request stage 3, cross
+     - 3
+     - 0, 1, 1
+     - 1
+   * - return stage 1, straight
+     - 5
+     - 3, 0, 1
+     - 1
+   * - return stage 1, cross
+     - 6
+     - 3, 1, 1
+     - 1
+   * - return stages 2 and 3, both inputs
      - 2
+     - 0, 0, 0
      - 2
 
 The request network's stage-3 output moves a write into the bank register whenever it holds one,
@@ -224,15 +268,15 @@ without an accepted request in the workload run. The testbench clocks at 0.943 n
 where the peak is 135.74 GB/s and the goal is 98.7% of port cycles.
 
 A read holds its reorder buffer entry from the edge that accepts it (edge 0 in the pipeline
-table) until its data moves to the ``rsp_`` register at edge 11. Because ``req_ready`` is a
+table) until its data moves to the ``rsp_`` register at edge 13. Because ``req_ready`` is a
 register, the decision to accept at edge m + 1 is taken before edge m. It can count the entry
 that leaves at edge m, whose data was written at edge m - 1, but not the entry that leaves at
-edge m + 1. A read accepted at edge n therefore keeps its entry from new reads until edge n + 12,
-and a port that reads every cycle needs 12 entries when nothing conflicts. The default depth of
-14 lets each read of such a port be delayed by conflicts for up to two cycles before the port
-stalls. With a depth D below 12 a port that reads every cycle is cut to D/12 of the cycles (83%
-with 10 entries, 92% with 11). Writes take no entry, so the half-read full-load run keeps about
-half the entries busy and is not limited by the depth.
+edge m + 1. A read accepted at edge n therefore keeps its entry from new reads until edge n + 14,
+and a port that reads every cycle needs 14 entries when nothing conflicts. The default depth of
+14 meets that need with no slack: a conflict that delays a read of such a port stalls the port
+for as long. With a depth D below 14 a port that reads every cycle is cut to D/14 of the cycles.
+Writes take no entry, so the half-read full-load run keeps about half the entries busy and is not
+limited by the depth.
 
 Tile ports
 ----------
@@ -401,15 +445,23 @@ pointers of log2(D) bits each.
    * - front end
      - two 155-bit entries with their valid bits, the 10-bit age counter, ``req_ready``
      - 323
-   * - request node outputs (3)
+   * - request stage-1 and stage-2 outputs
      - output register of 156, two queues of 2 x 155, queue state of 2 x 4, two stops
-     - 3 x 786 = 2,358
+     - 2 x 786 = 1,572
+   * - request stage-3 output
+     - output register of 156, queues of 2 x 155 (straight) and 3 x 155 (cross), queue state of
+       4 and 6, two stops and the cross stop's delayed copy, two link registers of 156
+     - 1,256
    * - return stage-1 output
-     - output register of 146, two queues of 4 x 145, queue state of 2 x 7, two stops
-     - 1,322
+     - output register of 146, queues of 5 x 145 (straight) and 6 x 145 (cross), queue state of
+       2 x 9, two stops, two link registers of 146
+     - 2,053
    * - return stage-2 and stage-3 outputs
      - output register of 146, two queues of 2 x 145, queue state of 2 x 4, two stops
      - 2 x 736 = 1,472
+   * - stop registers at the link pins
+     - ``s3_stop_seen``, ``r1_stop_seen``
+     - 2
    * - bank controllers
      - two bank registers of 138 (``ce``, ``we``, row, data), a side pipeline of 2 x 18 (tag,
        port, age, valid), the read-data register of 146
@@ -423,13 +475,14 @@ pointers of log2(D) bits each.
      - 6
    * - total
      -
-     - 7,886
+     - 9,089
 
-The replay queues hold 4,180 of these flops and the reorder buffer 1,947. At 0.3645 um\ :sup:`2`
-for ``SDFHx1`` the flops take 2,874 um\ :sup:`2`, and the 50 clock gates (``ICGx1``,
-0.262 um\ :sup:`2`) of the reorder buffer entries, replay queue entries, node output registers
-and bank registers take 13 um\ :sup:`2`. With about 18,000 other cells of 0.1 um\ :sup:`2`
-(1,800 um\ :sup:`2`) the tile has 4,688 um\ :sup:`2` of cells.
+The replay queues hold 4,770 of these flops, the four link registers 604 and the reorder buffer
+1,947. Synthesis gives 9,107 flops (run tile-r6). At 0.3645 um\ :sup:`2` for ``SDFHx1`` the
+flops take 3,313 um\ :sup:`2`, and the 52 clock gates (``ICGx1``,
+0.262 um\ :sup:`2`) of the reorder buffer entries, replay queue entries, node output registers,
+straight link registers and bank registers take 14 um\ :sup:`2`. With about 18,000 other cells of
+0.1 um\ :sup:`2` (1,800 um\ :sup:`2`) the tile has 5,127 um\ :sup:`2` of cells.
 
 The core holds the rows. It lies 2.16 um (40 sites) inside the east and west edges and two rows
 (0.54 um) inside the north and south edges. The east and west strips carry no cell and none of
@@ -457,8 +510,9 @@ top-r7, whose first global route left an overflow of 1,614, near top-r5's. With 
 pitch, that run's detailed route left 16,684 violations at the tiles' edges after four passes;
 with two, run top-r9 left 538 after eight, 507 of them at those edges (``runs/top-r8.rst``). The core
 is a square sized from the synthesised cell area, with every flop counted as a scan flop, at 52%.
-For the 4,688 um\ :sup:`2` above that is a core of 9,015 um\ :sup:`2` (95 um square) and a tile of
-about 99 x 96 um. The first outline of 92 x 92 um assumed about 7,000 flops. Its core of
+For the 5,127 um\ :sup:`2` above that is a core of 9,860 um\ :sup:`2` (99 um square) and a tile of
+about 104 x 101 um. Synthesis counted this way gives 5,121 um\ :sup:`2` and a die of 103.896 x
+100.440 um (run tile-r6). Before the link registers the tile was 98.28 x 95.04 um. The first outline of 92 x 92 um assumed about 7,000 flops. Its core of
 87.68 x 90.92 um holds 52% only if the logic other than flops, gates and taps stays within
 1,220 um\ :sup:`2` (about 12,200 cells), and 18,000 such cells would fill it to 59%. The first
 synthesis sets the size.
@@ -531,8 +585,8 @@ bands:
        above the tiles, and the requester port wires to the north edge
 
 The outline is 8 x 92 + 9 x 12 = 844 um wide and 10 + 84 + 12 + 92 + 52 = 250 um high with a
-92 um tile. The top takes the tile's size from its abstract, so a tile of 99 x 96 um makes it
-about 902 x 254 um. The link budget below depends on the band heights only.
+92 um tile. The top takes the tile's size from its abstract, so the tile of 103.896 x 100.440 um
+makes it 939.17 x 270.44 um (run top-r14). The link budget below depends on the band heights only.
 
 Under each tile the two SRAMs face each other across a 16 um bus gap, the west one MY and the east
 one R0, so that both pin edges (M4, on the macro's left side) face the gap. The pair is
@@ -736,15 +790,20 @@ model with a typical view only makes 240 ps.
      - out
      - 380 ps at the block pin plus the top's wire from the north edge and the reset gate
      - see signoff/monrovia_tile.toml
-   * - ``sN_in_valid``, ``sN_in_flit``, ``rN_in_valid``, ``rN_in_flit``
+   * - ``s1_in_*``, ``s2_in_*``, ``r2_in_*``, ``r3_in_*`` (flits and valid)
      - in
      - the partner's output budget plus the longest link wire of the stage
+     - see signoff/monrovia_tile.toml
+   * - ``s3_in_*``, ``r1_in_*`` (flits, valid and stop)
+     - in
+     - the link register or stop register at the pin, behind at most the take condition of its
+       clock gate, leaves the rest of the cycle to the partner and the top's wire
      - see signoff/monrovia_tile.toml
    * - ``sN_out_valid``, ``sN_out_flit``, ``rN_out_valid``, ``rN_out_flit``
      - out
      - the period less the partner's input budget, less the longest link wire of the stage
      - see signoff/monrovia_tile.toml
-   * - ``sN_in_stop``, ``rN_in_stop``, ``sN_out_stop``, ``rN_out_stop``
+   * - ``s1_in_stop``, ``s2_in_stop``, ``r2_in_stop``, ``r3_in_stop``, every ``_out_stop``
      - in, out
      - as the flits, one cycle from register to register
      - see signoff/monrovia_tile.toml
@@ -899,14 +958,15 @@ Known limits
    * - The skew margin is 11 ps.
      - The two nominal spreads together may exceed their 45 ps by no more than 11 ps.
      - flat timing at SS
-   * - No link has a pipeline register.
-     - A register added later puts one more flit in flight on its link and one more on its stop,
-       so the stop thresholds and queue depths of the Flow control section must change.
-     - flat timing at SS before any link register is added
+   * - Only the node outputs of the two links to partner i^4 have link registers.
+     - The stage-2 links (partner i^2) pass with the least margin of the rest; registers there
+       need the queue depths of the Flow control section to change the same way, and the last
+       spare cycle of the latency bound.
+     - the top's timing after routing, at SS
+   * - A reorder buffer of 14 entries has no slack for a port that reads every cycle.
+     - Any conflict delay then stalls such a port.
+     - ``+test=workload`` and ``+test=latency`` at the chosen depth
    * - The BIST commands travel up to about 420 um in one cycle, from ``spx_mbist`` to the local
        registers of the sixteen ``spx_bist_mux`` instances.
      - A further register stage would lengthen BIST by a cycle and change no result.
      - top timing in ``bist`` at SS
-   * - A reorder buffer of 12 entries has no slack.
-     - Any conflict delay then stalls a port that reads every cycle.
-     - ``+test=workload`` and ``+test=latency`` at the chosen depth

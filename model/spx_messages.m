@@ -2,18 +2,38 @@ const
   PORTS : 2;
   ADDRS : 2;
   VALUES : 2;
-  REQUESTS : 2;
+  REQUESTS : 3;
   REQUESTS_PORT1 : 2;
   FE_DEPTH : 2;
-  REQ_DEPTH : 2;
-  RET_DEPTH : 4;
-  RET_STOP_AT : 1;
   PIPE_DEPTH : 3;
   ROB_DEPTH : 2;
+
+  -- request stage 3 and return stage 1, whose inputs pass a link register
+  LINK : 1;
+  STOP_DELAY : 1;
+  RET_INFLIGHT : 3;
+  REQ_DEPTH_STRAIGHT : 2;
+  REQ_DEPTH_CROSS : 3;
+  RET_DEPTH_STRAIGHT : 5;
+  RET_DEPTH_CROSS : 6;
+
+  -- stop thresholds DEPTH - INFLIGHT - S - L
+  REQ_STOP_STRAIGHT : REQ_DEPTH_STRAIGHT - LINK;
+  REQ_STOP_CROSS : REQ_DEPTH_CROSS - STOP_DELAY - LINK;
+  RET_STOP_STRAIGHT : RET_DEPTH_STRAIGHT - RET_INFLIGHT - LINK;
+  RET_STOP_CROSS : RET_DEPTH_CROSS - RET_INFLIGHT - STOP_DELAY - LINK;
 
   -- true gives the replay queue of the original plan: one first-in first-out queue per node
   -- output, whose head competes with the arriving flits of both inputs
   SHARED_QUEUE : false;
+
+  -- true lets a front end hold a head that it could send, for the delays of request stages 1
+  -- and 2 under the traffic of other ports
+  FRONT_END_WAITS : false;
+
+  -- true raises the stop threshold of the request straight queue by one, which its depth does
+  -- not allow
+  LATE_STOP : false;
 
 type
   port_t : 0..PORTS-1;
@@ -24,6 +44,7 @@ type
   issue_t : 0..REQUESTS;
   age_t : 0..PORTS*REQUESTS;
   tag_t : 0..ROB_DEPTH-1;
+  stage_t : 0..PIPE_DEPTH-1;
   values_t : array [value_t] of boolean;
   tally_t : array [port_t] of array [seq_t] of 0..2;
 
@@ -45,20 +66,21 @@ type
     seq : seq_t;
   end;
 
+  -- sized for the cross input, the deeper of the two
   request_queue_t : record
-    entry : array [0..REQ_DEPTH-1] of request_t;
-    count : 0..REQ_DEPTH;
+    entry : array [0..REQ_DEPTH_CROSS-1] of request_t;
+    count : 0..REQ_DEPTH_CROSS;
   end;
 
   response_queue_t : record
-    entry : array [0..RET_DEPTH-1] of response_t;
-    count : 0..RET_DEPTH;
+    entry : array [0..RET_DEPTH_CROSS-1] of response_t;
+    count : 0..RET_DEPTH_CROSS;
   end;
 
   -- inputs of the queued entries in arrival order, kept only for SHARED_QUEUE
   arrival_t : record
-    entry : array [0..2*RET_DEPTH-1] of input_t;
-    count : 0..2*RET_DEPTH;
+    entry : array [0..RET_DEPTH_STRAIGHT+RET_DEPTH_CROSS-1] of input_t;
+    count : 0..RET_DEPTH_STRAIGHT+RET_DEPTH_CROSS;
   end;
 
   rob_entry_t : record
@@ -82,10 +104,13 @@ var
     count : 0..FE_DEPTH;
   end;
 
-  -- request node output n feeds bank n
+  -- request node output n feeds bank n; rq_seen is the cross stop one edge late, as the sender
+  -- and the node's own copy both hold it
   rq_link : array [port_t] of array [input_t] of request_t;
   rq_link_valid : array [port_t] of array [input_t] of boolean;
   rq_queue : array [port_t] of array [input_t] of request_queue_t;
+  rq_stop : array [port_t] of array [input_t] of boolean;
+  rq_seen : array [port_t] of boolean;
   rq_arrival : array [port_t] of arrival_t;
   rq_out : array [port_t] of request_t;
   rq_out_valid : array [port_t] of boolean;
@@ -93,15 +118,17 @@ var
   -- banks and their read pipelines (bank register, SRAM, read-data register)
   mem : array [addr_t] of value_t;
   pipe : array [port_t] of record
-    entry : array [0..PIPE_DEPTH-1] of response_t;
-    count : 0..PIPE_DEPTH;
+    entry : array [stage_t] of response_t;
+    valid : array [stage_t] of boolean;
   end;
 
   -- return node output m feeds port m
+  rt_link : array [port_t] of array [input_t] of response_t;
+  rt_link_valid : array [port_t] of array [input_t] of boolean;
   rt_queue : array [port_t] of array [input_t] of response_queue_t;
+  rt_stop : array [port_t] of array [input_t] of boolean;
+  rt_seen : array [port_t] of boolean;
   rt_arrival : array [port_t] of arrival_t;
-  rt_out : array [port_t] of response_t;
-  rt_out_valid : array [port_t] of boolean;
 
   rob : array [port_t] of record
     entry : array [tag_t] of rob_entry_t;
@@ -141,18 +168,74 @@ begin
   if i = 0 then return n; else return other(n); end;
 end;
 
--- flow control
-
-function rq_stop(n : port_t; i : input_t) : boolean;
-var inflight : 0..1;
+function pick(p : port_t; first : boolean; second : boolean) : boolean;
 begin
-  if rq_link_valid[n][i] then inflight := 1; else inflight := 0; end;
-  return rq_queue[n][i].count + inflight >= REQ_DEPTH;
+  if p = 0 then return first; else return second; end;
 end;
 
-function rt_stop(m : port_t; i : input_t) : boolean;
+-- flow control
+
+function rq_depth(i : input_t) : 0..REQ_DEPTH_CROSS;
 begin
-  return rt_queue[m][i].count >= RET_STOP_AT;
+  if i = 0 then return REQ_DEPTH_STRAIGHT; else return REQ_DEPTH_CROSS; end;
+end;
+
+function rq_stop_at(i : input_t) : 0..REQ_DEPTH_CROSS;
+begin
+  if i = 1 then return REQ_STOP_CROSS;
+  elsif LATE_STOP then return REQ_STOP_STRAIGHT + 1;
+  else return REQ_STOP_STRAIGHT;
+  end;
+end;
+
+function rt_depth(i : input_t) : 0..RET_DEPTH_CROSS;
+begin
+  if i = 0 then return RET_DEPTH_STRAIGHT; else return RET_DEPTH_CROSS; end;
+end;
+
+function rt_stop_at(i : input_t) : 0..RET_DEPTH_CROSS;
+begin
+  if i = 0 then return RET_STOP_STRAIGHT; else return RET_STOP_CROSS; end;
+end;
+
+-- the sender of a cross input sees the stop one edge late
+function rq_stop_seen(n : port_t; i : input_t) : boolean;
+begin
+  if i = 0 then return rq_stop[n][0]; else return rq_seen[n]; end;
+end;
+
+function rt_stop_seen(m : port_t; i : input_t) : boolean;
+begin
+  if i = 0 then return rt_stop[m][0]; else return rt_seen[m]; end;
+end;
+
+function fe_target(p : port_t) : port_t;
+begin
+  return bank_of(fe[p].entry[0].addr);
+end;
+
+-- the front end's head may leave at this edge
+function fe_ready(p : port_t) : boolean;
+begin
+  return fe[p].count > 0 & !rq_stop_seen(fe_target(p), input_of(p, fe_target(p)));
+end;
+
+function send_allowed(p : port_t; send : boolean) : boolean;
+begin
+  if send then return fe_ready(p); else return FRONT_END_WAITS | !fe_ready(p); end;
+end;
+
+-- a write always leaves the node output; a read only while the return queue it will reach shows
+-- a low stop
+function bank_takes(n : port_t) : boolean;
+begin
+  return rq_out_valid[n]
+         & (rq_out[n].write | !rt_stop_seen(rq_out[n].port, input_of(n, rq_out[n].port)));
+end;
+
+function rt_busy(m : port_t) : boolean;
+begin
+  return exists i : input_t do rt_link_valid[m][i] | rt_queue[m][i].count > 0 end;
 end;
 
 -- ordering checks
@@ -167,7 +250,7 @@ begin
       if rq_link_valid[n][i] & rq_link[n][i].port = p & rq_link[n][i].addr = a & rq_link[n][i].seq < s then
         return true;
       end;
-      for k := 0 to REQ_DEPTH-1 do
+      for k := 0 to REQ_DEPTH_CROSS-1 do
         if k < rq_queue[n][i].count & rq_queue[n][i].entry[k].port = p
            & rq_queue[n][i].entry[k].addr = a & rq_queue[n][i].entry[k].seq < s then
           return true;
@@ -209,21 +292,21 @@ begin
   for n : port_t do
     for i : input_t do
       if rq_link_valid[n][i] then count_flit(rq_link[n][i].port, rq_link[n][i].seq, seen); end;
-      for k := 0 to REQ_DEPTH-1 do
+      if rt_link_valid[n][i] then count_flit(rt_link[n][i].port, rt_link[n][i].seq, seen); end;
+      for k := 0 to REQ_DEPTH_CROSS-1 do
         if k < rq_queue[n][i].count then
           count_flit(rq_queue[n][i].entry[k].port, rq_queue[n][i].entry[k].seq, seen);
         end;
       end;
-      for k := 0 to RET_DEPTH-1 do
+      for k := 0 to RET_DEPTH_CROSS-1 do
         if k < rt_queue[n][i].count then
           count_flit(rt_queue[n][i].entry[k].port, rt_queue[n][i].entry[k].seq, seen);
         end;
       end;
     end;
     if rq_out_valid[n] then count_flit(rq_out[n].port, rq_out[n].seq, seen); end;
-    if rt_out_valid[n] then count_flit(rt_out[n].port, rt_out[n].seq, seen); end;
-    for k := 0 to PIPE_DEPTH-1 do
-      if k < pipe[n].count then count_flit(pipe[n].entry[k].port, pipe[n].entry[k].seq, seen); end;
+    for k : stage_t do
+      if pipe[n].valid[k] then count_flit(pipe[n].entry[k].port, pipe[n].entry[k].seq, seen); end;
     end;
   end;
   return seen;
@@ -259,7 +342,7 @@ procedure arrival_pop(var order : arrival_t);
 begin
   if SHARED_QUEUE then
     assert order.count > 0 "arrival order empty";
-    for k := 0 to 2*RET_DEPTH-2 do
+    for k := 0 to RET_DEPTH_STRAIGHT+RET_DEPTH_CROSS-2 do
       if k + 1 < order.count then order.entry[k] := order.entry[k+1]; end;
     end;
     undefine order.entry[order.count-1];
@@ -267,39 +350,31 @@ begin
   end;
 end;
 
+procedure fe_pop(p : port_t);
+begin
+  for k := 0 to FE_DEPTH-2 do
+    fe[p].entry[k] := fe[p].entry[k+1];
+  end;
+  undefine fe[p].entry[FE_DEPTH-1];
+  fe[p].count := fe[p].count - 1;
+end;
+
 procedure rq_dequeue(n : port_t; i : input_t);
 begin
-  for k := 0 to REQ_DEPTH-2 do
+  for k := 0 to REQ_DEPTH_CROSS-2 do
     rq_queue[n][i].entry[k] := rq_queue[n][i].entry[k+1];
   end;
-  undefine rq_queue[n][i].entry[REQ_DEPTH-1];
+  undefine rq_queue[n][i].entry[REQ_DEPTH_CROSS-1];
   rq_queue[n][i].count := rq_queue[n][i].count - 1;
 end;
 
 procedure rt_dequeue(m : port_t; i : input_t);
 begin
-  for k := 0 to RET_DEPTH-2 do
+  for k := 0 to RET_DEPTH_CROSS-2 do
     rt_queue[m][i].entry[k] := rt_queue[m][i].entry[k+1];
   end;
-  undefine rt_queue[m][i].entry[RET_DEPTH-1];
+  undefine rt_queue[m][i].entry[RET_DEPTH_CROSS-1];
   rt_queue[m][i].count := rt_queue[m][i].count - 1;
-end;
-
-procedure pipe_pop(n : port_t);
-begin
-  for k := 0 to PIPE_DEPTH-2 do
-    pipe[n].entry[k] := pipe[n].entry[k+1];
-  end;
-  undefine pipe[n].entry[PIPE_DEPTH-1];
-  pipe[n].count := pipe[n].count - 1;
-end;
-
--- return candidate arriving at input i of return node m: the head of the pipeline of its bank
-function rt_arriving(m : port_t; i : input_t) : boolean;
-var n : port_t;
-begin
-  n := source_of(m, i);
-  return pipe[n].count > 0 & pipe[n].entry[0].port = m;
 end;
 
 startstate
@@ -315,9 +390,15 @@ begin
       rq_link_valid[p][i] := false;
       undefine rq_queue[p][i];
       rq_queue[p][i].count := 0;
+      rq_stop[p][i] := false;
+      undefine rt_link[p][i];
+      rt_link_valid[p][i] := false;
       undefine rt_queue[p][i];
       rt_queue[p][i].count := 0;
+      rt_stop[p][i] := false;
     end;
+    rq_seen[p] := false;
+    rt_seen[p] := false;
     undefine rq_arrival[p];
     rq_arrival[p].count := 0;
     undefine rt_arrival[p];
@@ -325,9 +406,9 @@ begin
     undefine rq_out[p];
     rq_out_valid[p] := false;
     undefine pipe[p];
-    pipe[p].count := 0;
-    undefine rt_out[p];
-    rt_out_valid[p] := false;
+    for k : stage_t do
+      pipe[p].valid[k] := false;
+    end;
     undefine rob[p];
     rob[p].head := 0;
     rob[p].count := 0;
@@ -414,54 +495,47 @@ ruleset p : port_t; a : addr_t; d : 1..VALUES-1 do
   end;
 end;
 
--- front end to request node
+-- bank
 
-ruleset p : port_t do
-  rule "front end sends"
-    fe[p].count > 0
-    & !rq_link_valid[bank_of(fe[p].entry[0].addr)][input_of(p, bank_of(fe[p].entry[0].addr))]
-    & !rq_stop(bank_of(fe[p].entry[0].addr), input_of(p, bank_of(fe[p].entry[0].addr)))
-  ==>
-  var n : port_t; i : input_t;
-  begin
-    n := bank_of(fe[p].entry[0].addr);
-    i := input_of(p, n);
-    if SHARED_QUEUE then
-      rq_link[n][i] := fe[p].entry[0];
-      rq_link_valid[n][i] := true;
-    else
-      assert rq_queue[n][i].count < REQ_DEPTH "request queue overflow";
-      rq_queue[n][i].entry[rq_queue[n][i].count] := fe[p].entry[0];
-      rq_queue[n][i].count := rq_queue[n][i].count + 1;
-    end;
-    for k := 0 to FE_DEPTH-2 do
-      fe[p].entry[k] := fe[p].entry[k+1];
-    end;
-    undefine fe[p].entry[FE_DEPTH-1];
-    fe[p].count := fe[p].count - 1;
+procedure bank_take(n : port_t);
+var flit : request_t; back : response_t;
+begin
+  flit := rq_out[n];
+  assert bank_of(flit.addr) = n "request at the wrong bank";
+  if flit.write then
+    assert !request_pending(flit.port, flit.addr, flit.seq) "write passed an earlier request of its port";
+    mem[flit.addr] := flit.data;
+    done[flit.port] := done[flit.port] + 1;
+  else
+    assert !request_pending(flit.port, flit.addr, flit.seq) "read passed an earlier request of its port";
+    back.tag := flit.tag;
+    back.port := flit.port;
+    back.age := flit.age;
+    back.data := mem[flit.addr];
+    back.seq := flit.seq;
+    pipe[n].entry[0] := back;
+    pipe[n].valid[0] := true;
   end;
+  undefine rq_out[n];
+  rq_out_valid[n] := false;
+end;
+
+-- the read-data register has been handed to its return link register
+procedure pipe_shift(n : port_t);
+begin
+  for k := PIPE_DEPTH-1 to 1 by -1 do
+    pipe[n].entry[k] := pipe[n].entry[k-1];
+    pipe[n].valid[k] := pipe[n].valid[k-1];
+  end;
+  undefine pipe[n].entry[0];
+  pipe[n].valid[0] := false;
 end;
 
 -- request node output
 
-ruleset n : port_t; i : input_t do
-  rule "request node parks arrival"
-    rq_link_valid[n][i]
-  ==>
-  begin
-    assert rq_queue[n][i].count < REQ_DEPTH "request queue overflow";
-    assert source_of(n, i) = rq_link[n][i].port "request on the wrong input";
-    rq_queue[n][i].entry[rq_queue[n][i].count] := rq_link[n][i];
-    rq_queue[n][i].count := rq_queue[n][i].count + 1;
-    arrival_push(rq_arrival[n], i);
-    undefine rq_link[n][i];
-    rq_link_valid[n][i] := false;
-  end;
-end;
-
--- candidates 0 and 1 are the heads of the straight and cross queues, 2 and 3 the arriving flits
--- that SHARED_QUEUE lets compete beside its head; without it an arriving flit is parked at once,
--- which is the same as granting it from an empty queue
+-- candidates 0 and 1 are the straight and cross inputs: the queue head, or the flit in the link
+-- register when the queue is empty; 2 and 3 are the link registers that SHARED_QUEUE lets compete
+-- beside its head
 function rq_candidate(n : port_t; c : 0..3) : boolean;
 begin
   if SHARED_QUEUE then
@@ -472,7 +546,7 @@ begin
     end;
   else
     if c < 2 then
-      return rq_queue[n][c].count > 0;
+      return rq_queue[n][c].count > 0 | rq_link_valid[n][c];
     else
       return false;
     end;
@@ -497,86 +571,68 @@ begin
   return flit.age;
 end;
 
-ruleset n : port_t; c : 0..3 do
-  rule "request node grants"
-    !rq_out_valid[n] & rq_candidate(n, c)
-    & forall o : 0..3 do
-        o = c | !rq_candidate(n, o) | rq_age(n, c) < rq_age(n, o)
-        | (rq_age(n, c) = rq_age(n, o) & c < o)
-      end
-  ==>
-  var flit : request_t;
-  begin
-    flit := rq_flit(n, c);
-    if c < 2 & rq_queue[n][c].count > 0 then
-      rq_dequeue(n, c);
-      arrival_pop(rq_arrival[n]);
-    elsif c < 2 then
-      undefine rq_link[n][c];
-      rq_link_valid[n][c] := false;
-    else
-      undefine rq_link[n][c-2];
-      rq_link_valid[n][c-2] := false;
+procedure request_edge(n : port_t; takes : boolean);
+var best : 0..3; found : boolean;
+begin
+  if takes then bank_take(n); end;
+
+  -- grant the oldest candidate, straight first
+  found := false;
+  best := 0;
+  if !rq_out_valid[n] then
+    for c := 0 to 3 do
+      if rq_candidate(n, c) & (!found | rq_age(n, c) < rq_age(n, best)) then
+        best := c;
+        found := true;
+      end;
     end;
-    rq_out[n] := flit;
+  end;
+  if found then
+    rq_out[n] := rq_flit(n, best);
     rq_out_valid[n] := true;
-  end;
-end;
-
--- bank
-
-ruleset n : port_t do
-  rule "bank takes write"
-    rq_out_valid[n] & rq_out[n].write
-  ==>
-  var flit : request_t;
-  begin
-    flit := rq_out[n];
-    assert bank_of(flit.addr) = n "write at the wrong bank";
-    assert !request_pending(flit.port, flit.addr, flit.seq) "write passed an earlier request of its port";
-    mem[flit.addr] := flit.data;
-    done[flit.port] := done[flit.port] + 1;
-    undefine rq_out[n];
-    rq_out_valid[n] := false;
+    if best < 2 & rq_queue[n][best].count > 0 then
+      rq_dequeue(n, best);
+      arrival_pop(rq_arrival[n]);
+    elsif best < 2 then
+      undefine rq_link[n][best];
+      rq_link_valid[n][best] := false;
+    else
+      undefine rq_link[n][best-2];
+      rq_link_valid[n][best-2] := false;
+    end;
   end;
 
-  rule "bank takes read"
-    rq_out_valid[n] & !rq_out[n].write & pipe[n].count < PIPE_DEPTH
-    & !rt_stop(rq_out[n].port, input_of(n, rq_out[n].port))
-  ==>
-  var flit : request_t; back : response_t;
-  begin
-    flit := rq_out[n];
-    assert bank_of(flit.addr) = n "read at the wrong bank";
-    assert !request_pending(flit.port, flit.addr, flit.seq) "read passed an earlier request of its port";
-    back.tag := flit.tag;
-    back.port := flit.port;
-    back.age := flit.age;
-    back.data := mem[flit.addr];
-    back.seq := flit.seq;
-    pipe[n].entry[pipe[n].count] := back;
-    pipe[n].count := pipe[n].count + 1;
-    undefine rq_out[n];
-    rq_out_valid[n] := false;
+  -- park the arrivals that were not granted
+  for i : input_t do
+    if rq_link_valid[n][i] then
+      assert rq_queue[n][i].count < rq_depth(i) "request queue overflow";
+      assert source_of(n, i) = rq_link[n][i].port "request on the wrong input";
+      rq_queue[n][i].entry[rq_queue[n][i].count] := rq_link[n][i];
+      rq_queue[n][i].count := rq_queue[n][i].count + 1;
+      arrival_push(rq_arrival[n], i);
+      undefine rq_link[n][i];
+      rq_link_valid[n][i] := false;
+    end;
+  end;
+
+  -- stop registers
+  rq_seen[n] := rq_stop[n][1];
+  for i : input_t do
+    rq_stop[n][i] := rq_queue[n][i].count >= rq_stop_at(i);
   end;
 end;
 
 -- return node output
 
-ruleset n : port_t do
-  rule "return node parks arrival"
-    pipe[n].count > 0
-  ==>
-  var m : port_t; i : input_t;
-  begin
-    m := pipe[n].entry[0].port;
-    i := input_of(n, m);
-    assert rt_queue[m][i].count < RET_DEPTH "return queue overflow";
-    rt_queue[m][i].entry[rt_queue[m][i].count] := pipe[n].entry[0];
-    rt_queue[m][i].count := rt_queue[m][i].count + 1;
-    arrival_push(rt_arrival[m], i);
-    pipe_pop(n);
-  end;
+-- return stages 2 and 3 are reduced to the stall, so a granted return is written at once
+procedure rob_write(m : port_t; back : response_t);
+begin
+  assert back.port = m "return at the wrong port";
+  assert reserved(m, back.tag) "return to a free reorder buffer entry";
+  assert !rob[m].entry[back.tag].written "second return to one entry";
+  assert rob[m].entry[back.tag].seq = back.seq "return to another read's entry";
+  rob[m].entry[back.tag].written := true;
+  rob[m].entry[back.tag].data := back.data;
 end;
 
 function rt_candidate(m : port_t; c : 0..3) : boolean;
@@ -585,11 +641,11 @@ begin
     if c < 2 then
       return rt_arrival[m].count > 0 & rt_arrival[m].entry[0] = c;
     else
-      return rt_arriving(m, c-2);
+      return rt_link_valid[m][c-2];
     end;
   else
     if c < 2 then
-      return rt_queue[m][c].count > 0;
+      return rt_queue[m][c].count > 0 | rt_link_valid[m][c];
     else
       return false;
     end;
@@ -601,9 +657,9 @@ begin
   if c < 2 & rt_queue[m][c].count > 0 then
     return rt_queue[m][c].entry[0];
   elsif c < 2 then
-    return pipe[source_of(m, c)].entry[0];
+    return rt_link[m][c];
   else
-    return pipe[source_of(m, c-2)].entry[0];
+    return rt_link[m][c-2];
   end;
 end;
 
@@ -614,69 +670,155 @@ begin
   return flit.age;
 end;
 
-ruleset m : port_t; c : 0..3 do
-  rule "return node grants"
-    !rt_out_valid[m] & rt_candidate(m, c)
-    & forall o : 0..3 do
-        o = c | !rt_candidate(m, o) | rt_age(m, c) < rt_age(m, o)
-        | (rt_age(m, c) = rt_age(m, o) & c < o)
-      end
-  ==>
-  var flit : response_t;
-  begin
-    flit := rt_flit(m, c);
-    if c < 2 & rt_queue[m][c].count > 0 then
-      rt_dequeue(m, c);
-      arrival_pop(rt_arrival[m]);
-    elsif c < 2 then
-      pipe_pop(source_of(m, c));
-    else
-      pipe_pop(source_of(m, c-2));
+-- stalled: return stage 2 holds its stop high, and nothing is granted
+procedure return_edge(m : port_t; stalled : boolean);
+var best : 0..3; found : boolean; n : port_t;
+begin
+  -- grant the oldest candidate, straight first
+  found := false;
+  best := 0;
+  if !stalled then
+    for c := 0 to 3 do
+      if rt_candidate(m, c) & (!found | rt_age(m, c) < rt_age(m, best)) then
+        best := c;
+        found := true;
+      end;
     end;
-    rt_out[m] := flit;
-    rt_out_valid[m] := true;
+  end;
+  if found then
+    rob_write(m, rt_flit(m, best));
+    if best < 2 & rt_queue[m][best].count > 0 then
+      rt_dequeue(m, best);
+      arrival_pop(rt_arrival[m]);
+    elsif best < 2 then
+      undefine rt_link[m][best];
+      rt_link_valid[m][best] := false;
+    else
+      undefine rt_link[m][best-2];
+      rt_link_valid[m][best-2] := false;
+    end;
+  end;
+
+  -- park the arrivals that were not granted
+  for i : input_t do
+    if rt_link_valid[m][i] then
+      assert rt_queue[m][i].count < rt_depth(i) "return queue overflow";
+      rt_queue[m][i].entry[rt_queue[m][i].count] := rt_link[m][i];
+      rt_queue[m][i].count := rt_queue[m][i].count + 1;
+      arrival_push(rt_arrival[m], i);
+      undefine rt_link[m][i];
+      rt_link_valid[m][i] := false;
+    end;
+  end;
+
+  -- stop registers
+  rt_seen[m] := rt_stop[m][1];
+  for i : input_t do
+    rt_stop[m][i] := rt_queue[m][i].count >= rt_stop_at(i);
+  end;
+
+  -- link registers take every flit of the read-data registers: its stop was obeyed when the
+  -- read entered the bank register
+  for i : input_t do
+    n := source_of(m, i);
+    if pipe[n].valid[PIPE_DEPTH-1] & pipe[n].entry[PIPE_DEPTH-1].port = m then
+      rt_link[m][i] := pipe[n].entry[PIPE_DEPTH-1];
+      rt_link_valid[m][i] := true;
+    end;
   end;
 end;
 
 -- reorder buffer
 
-ruleset m : port_t do
-  rule "reorder buffer takes return"
-    rt_out_valid[m]
-  ==>
-  var back : response_t;
-  begin
-    back := rt_out[m];
-    assert back.port = m "return at the wrong port";
-    assert reserved(m, back.tag) "return to a free reorder buffer entry";
-    assert !rob[m].entry[back.tag].written "second return to one entry";
-    assert rob[m].entry[back.tag].seq = back.seq "return to another read's entry";
-    rob[m].entry[back.tag].written := true;
-    rob[m].entry[back.tag].data := back.data;
-    undefine rt_out[m];
-    rt_out_valid[m] := false;
+-- the head leaves at the edge after its data is written
+procedure respond(m : port_t);
+var t : tag_t; a : addr_t;
+begin
+  t := rob[m].head;
+  a := rob[m].entry[t].addr;
+  assert rob[m].entry[t].allowed[rob[m].entry[t].data] "read returned a value it may not see";
+  for u : tag_t do
+    if u != t & reserved(m, u) then
+      assert rob[m].entry[u].seq > rob[m].entry[t].seq "response out of port order";
+    end;
   end;
+  for v : value_t do
+    pend[m][a][v] := (pend[m][a][v] & !rob[m].entry[t].snap[v]) | rob[m].entry[t].later[v];
+  end;
+  done[m] := done[m] + 1;
+  undefine rob[m].entry[t];
+  rob[m].head := (t + 1) % ROB_DEPTH;
+  rob[m].count := rob[m].count - 1;
+end;
 
-  rule "response"
-    rob[m].count > 0 & rob[m].entry[rob[m].head].written
-  ==>
-  var t : tag_t; a : addr_t;
-  begin
-    t := rob[m].head;
-    a := rob[m].entry[t].addr;
-    assert rob[m].entry[t].allowed[rob[m].entry[t].data] "read returned a value it may not see";
-    for u : tag_t do
-      if u != t & reserved(m, u) then
-        assert rob[m].entry[u].seq > rob[m].entry[t].seq "response out of port order";
+function rob_ready(m : port_t) : boolean;
+begin
+  return rob[m].count > 0 & rob[m].entry[rob[m].head].written;
+end;
+
+-- clock edge
+
+-- an edge that would leave the state as it is does not fire, so that a stuck state is seen
+function edge_moves(stall0 : boolean; stall1 : boolean) : boolean;
+begin
+  for n : port_t do
+    if bank_takes(n) | rob_ready(n) | rq_seen[n] != rq_stop[n][1] | rt_seen[n] != rt_stop[n][1] then
+      return true;
+    end;
+    for k : stage_t do
+      if pipe[n].valid[k] then return true; end;
+    end;
+    for i : input_t do
+      if rq_link_valid[n][i] | rt_link_valid[n][i]
+         | (!rq_out_valid[n] & rq_queue[n][i].count > 0)
+         | (!pick(n, stall0, stall1) & rt_queue[n][i].count > 0)
+         | rq_stop[n][i] != (rq_queue[n][i].count >= rq_stop_at(i))
+         | rt_stop[n][i] != (rt_queue[n][i].count >= rt_stop_at(i)) then
+        return true;
       end;
     end;
-    for v : value_t do
-      pend[m][a][v] := (pend[m][a][v] & !rob[m].entry[t].snap[v]) | rob[m].entry[t].later[v];
+  end;
+  return false;
+end;
+
+-- return stage 2 may hold a return output for any number of edges
+ruleset send0 : boolean; send1 : boolean; stall0 : boolean; stall1 : boolean do
+  rule "edge"
+    send_allowed(0, send0) & send_allowed(1, send1)
+    & (!stall0 | rt_busy(0)) & (!stall1 | rt_busy(1))
+    & (send0 | send1 | edge_moves(stall0, stall1))
+  ==>
+  var sends : array [port_t] of boolean; takes : array [port_t] of boolean; n : port_t;
+  begin
+    -- decisions on the registers before the edge
+    for p : port_t do
+      sends[p] := pick(p, send0, send1);
+      takes[p] := bank_takes(p);
     end;
-    done[m] := done[m] + 1;
-    undefine rob[m].entry[t];
-    rob[m].head := (t + 1) % ROB_DEPTH;
-    rob[m].count := rob[m].count - 1;
+
+    -- return side first, so that the read pipelines are handed over before banks load them
+    for m : port_t do
+      if rob_ready(m) then respond(m); end;
+      return_edge(m, pick(m, stall0, stall1));
+    end;
+    for b : port_t do
+      pipe_shift(b);
+    end;
+
+    -- banks and request node outputs
+    for b : port_t do
+      request_edge(b, takes[b]);
+    end;
+
+    -- request link registers
+    for p : port_t do
+      if sends[p] then
+        n := fe_target(p);
+        rq_link[n][input_of(p, n)] := fe[p].entry[0];
+        rq_link_valid[n][input_of(p, n)] := true;
+        fe_pop(p);
+      end;
+    end;
   end;
 end;
 

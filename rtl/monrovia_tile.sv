@@ -145,6 +145,9 @@ module monrovia_tile #(
   logic [RSP_W-1:0] rsp3_flit;
   logic             rsp3_busy;
 
+  logic             s3_stop_seen;
+  logic             r1_stop_seen;
+
   logic             unused_fields;
   logic [7:0]       unused_node_outputs;
   logic             any_arrival;
@@ -157,6 +160,18 @@ module monrovia_tile #(
 
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_n;
+  end
+
+  // The stops of the two links to partner i^4 are registered at their pins; the partner's node
+  // counts the extra flit that this lets through (CROSS_STOP_REGISTER).
+  always_ff @(posedge clk) begin
+    if (!tile_rst_n) begin
+      s3_stop_seen <= 1'b0;
+      r1_stop_seen <= 1'b0;
+    end else begin
+      s3_stop_seen <= s3_in_stop;
+      r1_stop_seen <= r1_in_stop;
+    end
   end
 
   // front end and reorder buffer
@@ -258,7 +273,7 @@ module monrovia_tile #(
     .out_cross_valid(s3_out_valid),
     .out_flit(req2_flit),
     .out_straight_stop(req3_straight_stop),
-    .out_cross_stop(s3_in_stop),
+    .out_cross_stop(s3_stop_seen),
     .out_moves(unused_node_outputs[1]),
     .parked(req2_parked),
     .busy(req2_busy)
@@ -266,11 +281,19 @@ module monrovia_tile #(
 
   assign s3_out_flit = req2_flit;
 
-  // request stage 3, partner i^4; a read waits for room in the return stage-1 queue it will reach
+  // request stage 3, partner i^4; a read waits for room in the return stage-1 queue it will reach.
+  // The stage-3 link has a link register at these cross pins, and its stop reaches the partner's
+  // stage-2 output through the partner's s3_stop_seen register; the straight input has a link
+  // register of its own, so that both inputs arrive with the same delay.
   spx_node #(
     .WIDTH(REQ_W),
-    .DEPTH(REQ_QUEUE_DEPTH),
+    .DEPTH(REQ3_STRAIGHT_QUEUE_DEPTH),
     .INFLIGHT(REQ_QUEUE_INFLIGHT),
+    .STRAIGHT_REGISTER(1'b1),
+    .CROSS_DEPTH(REQ3_CROSS_QUEUE_DEPTH),
+    .CROSS_INFLIGHT(REQ_QUEUE_INFLIGHT),
+    .CROSS_STOP_REGISTER(1'b1),
+    .CROSS_REGISTER(1'b1),
     .AGE_LSB(REQ_AGE_LSB),
     .REPLACE_POS(REQ_BANK_LSB + 2),
     .ROUTE_POS(REQ_BANK_LSB + 2),
@@ -290,7 +313,7 @@ module monrovia_tile #(
     .out_cross_valid(req3_c3_set),
     .out_flit(req3_flit),
     .out_straight_stop(rsp1_straight_stop),
-    .out_cross_stop(r1_in_stop),
+    .out_cross_stop(r1_stop_seen),
     .out_moves(req3_moves),
     .parked(req3_parked),
     .busy(req3_busy)
@@ -361,11 +384,19 @@ module monrovia_tile #(
 
   assign r1_out_flit = read_flit;
 
-  // return stage 1, partner i^4; three flits may already be on their way when its stop rises
+  // return stage 1, partner i^4; three flits may already be on their way when its stop rises.
+  // The return stage-1 link has a link register at these cross pins, and its stop reaches the
+  // partner's stage-3 output through the partner's r1_stop_seen register: five flits in flight.
+  // The straight input has a link register of its own: four flits in flight there.
   spx_node #(
     .WIDTH(RSP_W),
-    .DEPTH(RSP1_QUEUE_DEPTH),
+    .DEPTH(RSP1_STRAIGHT_QUEUE_DEPTH),
     .INFLIGHT(RSP1_QUEUE_INFLIGHT),
+    .STRAIGHT_REGISTER(1'b1),
+    .CROSS_DEPTH(RSP1_CROSS_QUEUE_DEPTH),
+    .CROSS_INFLIGHT(RSP1_QUEUE_INFLIGHT),
+    .CROSS_STOP_REGISTER(1'b1),
+    .CROSS_REGISTER(1'b1),
     .AGE_LSB(RSP_AGE_LSB),
     .ROUTE_POS(RSP_PORT_LSB + 1)
   ) return_stage1 (
@@ -451,7 +482,8 @@ module monrovia_tile #(
   assign unused_fields = rsp3_cross_valid || req3_c3_clear || req3_c3_set || (|rsp3_flit[RSP_W-1:RSP_TAG_LSB + TAG_W]) || (|rsp3_flit[RSP_TAG_LSB-1:DATA_W]);
 
   // events and activity
-  assign any_arrival = (req_valid && req_ready) || s1_in_valid || s2_in_valid || s3_in_valid || r1_in_valid || r2_in_valid || r3_in_valid;
+  // a flit over the stage-3 or return stage-1 link is counted by the link register it enters
+  assign any_arrival = (req_valid && req_ready) || s1_in_valid || s2_in_valid || r2_in_valid || r3_in_valid;
 
   always_ff @(posedge clk) begin
     if (!tile_rst_n) begin

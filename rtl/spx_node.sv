@@ -6,7 +6,19 @@ module spx_node #(
   parameter int REPLACE_POS = -1,
   parameter int ROUTE_POS = -1,
   parameter int FREE_POS = -1,
-  localparam int COUNT_W = spx_pkg::index_width(DEPTH + 1)
+  // the cross input: its queue depth, the flits that may still reach its pins after its stop
+  // rises (0: the sender holds on the stop and an arrival under it is refused), a stop that
+  // reaches the sender through one register in the sender's tile (the refusal then uses a copy
+  // of the stop delayed here the same way), and a link register at the cross pins
+  // a link register at the straight input too, so that both inputs of a node see the same delay
+  // and a load that is conflict-free in each cycle stays so from cycle to cycle
+  parameter bit STRAIGHT_REGISTER = 1'b0,
+  parameter int CROSS_DEPTH = DEPTH,
+  parameter int CROSS_INFLIGHT = INFLIGHT,
+  parameter bit CROSS_STOP_REGISTER = 1'b0,
+  parameter bit CROSS_REGISTER = 1'b0,
+  localparam int COUNT_W = spx_pkg::index_width(DEPTH + 1),
+  localparam int CROSS_COUNT_W = spx_pkg::index_width(CROSS_DEPTH + 1)
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -36,7 +48,14 @@ module spx_node #(
 
   // with flits already in flight when the stop rises, arrivals cannot be refused
   localparam bit REFUSE_ON_STOP = INFLIGHT == 0;
-  localparam int STOP_AT = DEPTH - INFLIGHT;
+  localparam bit CROSS_REFUSE_ON_STOP = CROSS_INFLIGHT == 0;
+  localparam int STOP_AT = DEPTH - INFLIGHT - int'(STRAIGHT_REGISTER);
+  // a delayed stop and a link register each let one more flit reach the cross queue
+  localparam int CROSS_STOP_AT = CROSS_DEPTH - CROSS_INFLIGHT - int'(CROSS_STOP_REGISTER) - int'(CROSS_REGISTER);
+
+  if (STOP_AT < 1 || CROSS_STOP_AT < 1) begin : g_depth_check
+    $error("spx_node: a replay queue is too shallow for the flits in flight");
+  end
 
   logic               straight_arrives;
   logic               cross_arrives;
@@ -49,7 +68,9 @@ module spx_node #(
   logic [WIDTH-1:0]   straight_head;
   logic [WIDTH-1:0]   cross_head;
   logic [COUNT_W-1:0] straight_count;
-  logic [COUNT_W-1:0] cross_count;
+  logic [CROSS_COUNT_W-1:0] cross_count;
+  logic               cross_link_valid;
+  logic [WIDTH-1:0]   cross_arriving_flit;
 
   logic               straight_candidate_valid;
   logic               cross_candidate_valid;
@@ -76,15 +97,100 @@ module spx_node #(
   logic               load;
   logic               out_clk;
 
-  // arrivals
-  assign straight_arrives = straight_valid && (!REFUSE_ON_STOP || !straight_stop);
-  assign cross_arrives = cross_valid && (!REFUSE_ON_STOP || !cross_stop);
+  // the straight input, taken under its stop
+  logic               straight_pins_take;
+  logic               straight_link_valid;
+  logic [WIDTH-1:0]   straight_arriving_flit;
+
+  assign straight_pins_take = straight_valid && (!REFUSE_ON_STOP || !straight_stop);
+
+  if (STRAIGHT_REGISTER) begin : g_straight_link
+    logic             link_valid;
+    logic [WIDTH-1:0] link_flit;
+    logic             link_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        link_valid <= 1'b0;
+      end else begin
+        link_valid <= straight_pins_take;
+      end
+    end
+
+    spx_clock_gate link_gate (
+      .clk(clk),
+      .enable(straight_pins_take),
+      .test_enable(scan_en),
+      .gated_clk(link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link_flit <= straight_flit;
+    end
+
+    assign straight_arrives = link_valid;
+    assign straight_arriving_flit = link_flit;
+    assign straight_link_valid = link_valid;
+  end else begin : g_straight_direct
+    assign straight_arrives = straight_pins_take;
+    assign straight_arriving_flit = straight_flit;
+    assign straight_link_valid = 1'b0;
+  end
+
+  // the cross input, taken at its pins under the stop the sender sees
+  logic cross_pins_take;
+  logic cross_stop_seen;
+
+  if (CROSS_STOP_REGISTER && CROSS_REFUSE_ON_STOP) begin : g_cross_stop_copy
+    logic cross_stop_delayed;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cross_stop_delayed <= 1'b0;
+      end else begin
+        cross_stop_delayed <= cross_stop;
+      end
+    end
+    assign cross_stop_seen = cross_stop_delayed;
+  end else begin : g_cross_stop_direct
+    assign cross_stop_seen = cross_stop;
+  end
+
+  assign cross_pins_take = cross_valid && (!CROSS_REFUSE_ON_STOP || !cross_stop_seen);
+
+  // The cross link register loads every cycle. A clock gate would need the take condition
+  // before the edge by its setup and its branch's early clock, which the flit over the link
+  // does not leave; the flit only changes when the sender loads a new one.
+  if (CROSS_REGISTER) begin : g_cross_link
+    logic             link_valid;
+    logic [WIDTH-1:0] link_flit;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        link_valid <= 1'b0;
+      end else begin
+        link_valid <= cross_pins_take;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      link_flit <= cross_flit;
+    end
+
+    // the link register's flit was taken under the stop, so it is never refused here
+    assign cross_arrives = link_valid;
+    assign cross_arriving_flit = link_flit;
+    assign cross_link_valid = link_valid;
+  end else begin : g_cross_pins
+    assign cross_arrives = cross_pins_take;
+    assign cross_arriving_flit = cross_flit;
+    assign cross_link_valid = 1'b0;
+  end
 
   // candidates
   assign straight_candidate_valid = straight_queued || straight_arrives;
   assign cross_candidate_valid = cross_queued || cross_arrives;
-  assign straight_candidate = straight_queued ? straight_head : straight_flit;
-  assign cross_candidate = cross_queued ? cross_head : cross_flit;
+  assign straight_candidate = straight_queued ? straight_head : straight_arriving_flit;
+  assign cross_candidate = cross_queued ? cross_head : cross_arriving_flit;
   assign straight_age = straight_candidate[AGE_LSB +: AGE_W];
   assign cross_age = cross_candidate[AGE_LSB +: AGE_W];
 
@@ -149,7 +255,7 @@ module spx_node #(
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(straight_push),
-    .push_data(straight_flit),
+    .push_data(straight_arriving_flit),
     .pop(straight_pop),
     .head_valid(straight_queued),
     .head_data(straight_head),
@@ -158,13 +264,13 @@ module spx_node #(
 
   spx_replay_queue #(
     .WIDTH(WIDTH),
-    .DEPTH(DEPTH)
+    .DEPTH(CROSS_DEPTH)
   ) cross_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(cross_push),
-    .push_data(cross_flit),
+    .push_data(cross_arriving_flit),
     .pop(cross_pop),
     .head_valid(cross_queued),
     .head_data(cross_head),
@@ -178,6 +284,12 @@ module spx_node #(
     return next_count >= (COUNT_W + 1)'(STOP_AT);
   endfunction
 
+  function automatic logic cross_stop_from(logic [CROSS_COUNT_W-1:0] count, logic push, logic pop);
+    logic [CROSS_COUNT_W:0] next_count;
+    next_count = {1'b0, count} + {{CROSS_COUNT_W{1'b0}}, push} - {{CROSS_COUNT_W{1'b0}}, pop};
+    return next_count >= (CROSS_COUNT_W + 1)'(CROSS_STOP_AT);
+  endfunction
+
   logic straight_stop_if_held;
   logic straight_stop_if_popped;
   logic cross_stop_if_held;
@@ -185,8 +297,8 @@ module spx_node #(
 
   assign straight_stop_if_held = stop_from(straight_count, straight_arrives, 1'b0);
   assign straight_stop_if_popped = stop_from(straight_count, straight_arrives && straight_queued, straight_queued);
-  assign cross_stop_if_held = stop_from(cross_count, cross_arrives, 1'b0);
-  assign cross_stop_if_popped = stop_from(cross_count, cross_arrives && cross_queued, cross_queued);
+  assign cross_stop_if_held = cross_stop_from(cross_count, cross_arrives, 1'b0);
+  assign cross_stop_if_popped = cross_stop_from(cross_count, cross_arrives && cross_queued, cross_queued);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,7 +336,8 @@ module spx_node #(
     out_flit <= winner;
   end
 
-  assign busy = straight_queued || cross_queued || out_straight_valid || out_cross_valid;
+  assign busy = straight_queued || cross_queued || straight_link_valid || cross_link_valid
+    || out_straight_valid || out_cross_valid;
 
   // ages compared must lie within a quarter of the window
   always_ff @(posedge clk) begin

@@ -30,8 +30,11 @@ package spx_pkg;
   // replay queues
   localparam int REQ_QUEUE_DEPTH = 2;
   localparam int REQ_QUEUE_INFLIGHT = 0;
-  localparam int RSP1_QUEUE_DEPTH = 4;
+  localparam int REQ3_STRAIGHT_QUEUE_DEPTH = 2;
+  localparam int REQ3_CROSS_QUEUE_DEPTH = 3;
+  localparam int RSP1_STRAIGHT_QUEUE_DEPTH = 5;
   localparam int RSP1_QUEUE_INFLIGHT = 3;
+  localparam int RSP1_CROSS_QUEUE_DEPTH = 6;
   localparam int RSP_QUEUE_DEPTH = 2;
   localparam int RSP_QUEUE_INFLIGHT = 0;
 

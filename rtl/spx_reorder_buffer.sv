@@ -58,12 +58,14 @@ module spx_reorder_buffer #(
     end
   end
 
-  // room for one more read after this edge
+  // room for one more read after this edge, counting an entry that leaves at it
   always_comb begin
-    if (release_head || !allocate) begin
-      room_next = count < COUNT_W'(DEPTH);
-    end else begin
+    if (allocate && !release_head) begin
       room_next = count < COUNT_W'(DEPTH - 1);
+    end else if (release_head && !allocate) begin
+      room_next = 1'b1;
+    end else begin
+      room_next = count < COUNT_W'(DEPTH);
     end
   end
 

@@ -34,9 +34,15 @@ modes = ["func"]
 input_ns = [0.0, 0.19]
 
 [[timing.port]]
-name = ["s2_in_*", "s3_in_*", "r1_in_*", "r2_in_*"]
+name = ["s2_in_*", "r2_in_*"]
 modes = ["func"]
 input_ns = [0.0, 0.39]
+
+# the stage-3 and return stage-1 links end in a link register at the tile's pins
+[[timing.port]]
+name = ["s3_in_*", "r1_in_*"]
+modes = ["func"]
+input_ns = [0.03, 0.68]
 
 [[timing.port]]
 name = ["s1_out_*", "s2_out_*", "s3_out_*", "r1_out_*", "r2_out_*", "r3_out_*"]

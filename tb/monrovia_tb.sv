@@ -72,6 +72,8 @@ module monrovia_tb;
   bit net_error_seen;
   timed_t net_accepts[$];
   int net_mismatches;
+  longint held_low;
+  bit [7:0] held_low_seen;
   bit net_debug;
 
   string test_name;
@@ -416,6 +418,19 @@ module monrovia_tb;
       engine_accept();
       engine_responses();
       ready_now = req_ready;
+      // Every port is enabled while the network model runs, so one ready port shows that
+      // cfg_accept is high at all of them, and a port with room must then be ready too.
+      if (checking && net_live)
+        for (int p = 0; p < PORTS; p++)
+          if (ready_now[p] && !net.ready_allowed(p))
+            fail($sformatf("port %0d ready for the next edge with its front end or reorder buffer full on the network model", p));
+          else if (!ready_now[p] && ready_now != 0 && net.ready_owed(p)) begin
+            held_low++;
+            if (!held_low_seen[p])
+              fail($sformatf("port %0d not ready for the next edge with room on the network model: %0d front-end entries and %0d reorder buffer entries held, a read's response left at this edge: %0d",
+                             p, net.front_count[p], net.rob_count[p], net.responded[p]));
+            held_low_seen[p] = 1;
+          end
       if (checking && !rst_n && (req_ready != 0 || rsp_valid != 0))
         fail($sformatf("req_ready %02h rsp_valid %02h while rst_n is low", req_ready, rsp_valid));
       if (first_ready_watch)
@@ -523,6 +538,8 @@ module monrovia_tb;
     net.clear();
     net_accepts.delete();
     net_error_seen = 0;
+    held_low = 0;
+    held_low_seen = '0;
     net_live = 1;
   endtask
 
@@ -536,7 +553,11 @@ module monrovia_tb;
     end
     if (!net.idle()) fail("the network model still holds flits 200 cycles after the last response");
     net_live = 0;
-    $display("network model: %0d requests followed, %0d response cycles off the model so far", net.next_id, net_mismatches);
+    $display("network model: %0d requests followed, %0d response cycles off the model so far, %0d port cycles not ready with room",
+             net.next_id, net_mismatches, held_low);
+    $display("network model: deepest replay queue at request stages 1 to 3: %0d %0d %0d, at return stages 1 to 3: %0d %0d %0d",
+             net.queued_max[REQUEST][0], net.queued_max[REQUEST][1], net.queued_max[REQUEST][2],
+             net.queued_max[RETURN][0], net.queued_max[RETURN][1], net.queued_max[RETURN][2]);
   endtask
 
   // a short burst of requests on a few banks, timed by edge from 0
@@ -1069,20 +1090,49 @@ module monrovia_tb;
              plan_end.size(), tries, off_plan);
   endtask
 
-  // reads from one half of the ports to the banks of tiles u and u^4, with the other half on
-  // the same banks, until the network model parks two flits in the wanted return stage-1 queue
+  // flits a return queue must have held by the end of the bank groups: at stage 1 one more than
+  // its stop threshold, since the reads in flight when the stop rises still land
+  function automatic int parked_wanted(int s, int i);
+    return s == 0 ? spx_net_model::threshold(RETURN, 0, i) + 1 : 1;
+  endfunction
+
+  // ports whose reads pass return node u at stage s, and banks whose reads can meet there
+  function automatic bit meets_at(int s, int p, int unsigned u);
+    case (s)
+      0: return ((p ^ u) & 4) == 0;
+      1: return ((p ^ u) & 6) == 0;
+      default: return p == u;
+    endcase
+  endfunction
+
+  function automatic int unsigned meeting_bank(int s, int unsigned u);
+    case (s)
+      0: return (u & 3) + 4 * ($urandom % 4);
+      1: return (u & 1) + 2 * ($urandom % 8);
+      default: return $urandom % BANKS;
+    endcase
+  endfunction
+
+  // reads from the ports that meet at return node u, with the other ports on the same banks,
+  // until the network model parks the wanted flits in one queue there; every stage-1 queue gets
+  // a burst, a later queue only if the bank groups left it short
   task automatic parking_bursts();
     spx_net_model planner;
     timed_t plans[$];
     int plan_end[$];
     int tries;
+    int off_plan;
     planner = new();
     tries = 0;
-    for (int target = 0; target < 16; target++) begin
+    for (int target = 0; target < 48; target++) begin
+      int s;
       int unsigned u;
+      int i;
       bit found;
-      u = target / 2;
-      found = 0;
+      s = target / 16;
+      u = (target / 2) % 8;
+      i = target % 2;
+      found = s > 0 && net.parked_most[spx_net_model::slot(RETURN, s, u, i)] >= parked_wanted(s, i);
       for (int n = 0; n < 2000 && !found; n++) begin
         timed_t burst[$];
         longint responses[$];
@@ -1092,31 +1142,33 @@ module monrovia_tb;
         length = 6 + $urandom % 6;
         for (int e = 0; e < length; e++)
           for (int p = 0; p < PORTS; p++)
-            if ($urandom % 100 < (p / 4 == u / 4 ? 85 : 60)) begin
+            if ($urandom % 100 < (meets_at(s, p, u) ? 85 : 60)) begin
               timed_t a;
               a.port = p;
               a.at = e;
-              a.write = p / 4 == u / 4 ? $urandom % 100 < 10 : $urandom % 100 < 50;
-              a.bank = (u & 3) + 4 * ($urandom % 4);
+              a.write = meets_at(s, p, u) ? $urandom % 100 < 10 : $urandom % 100 < 50;
+              a.bank = meeting_bank(s, u);
               a.row = $urandom % group_rows;
               burst.push_back(a);
             end
         tries++;
         planner.play(burst, responses, held);
-        if (planner.error == "" && planner.parked_most[spx_net_model::slot(RETURN, 0, u, target % 2)] >= 2) begin
+        if (planner.error == "" && planner.parked_most[spx_net_model::slot(RETURN, s, u, i)] >= parked_wanted(s, i)) begin
           foreach (burst[k]) plans.push_back(burst[k]);
           plan_end.push_back(plans.size());
           found = 1;
         end
       end
     end
+    off_plan = 0;
     for (int b = 0; b < plan_end.size(); b++) begin
       timed_t burst[$];
       timed_t seen[$];
       for (int k = b == 0 ? 0 : plan_end[b - 1]; k < plan_end[b]; k++) burst.push_back(plans[k]);
       play_burst(burst, seen);
+      if (!as_planned(burst, seen)) off_plan++;
     end
-    $display("parking bursts: %0d kept of %0d tried", plan_end.size(), tries);
+    $display("parking bursts: %0d kept of %0d tried, %0d accepted off their planned edges", plan_end.size(), tries, off_plan);
   endtask
 
   // full-rate traffic on the four banks of two tiles that meet at one return node, for each
@@ -1146,7 +1198,7 @@ module monrovia_tb;
     parking_bursts();
     net_stop();
 
-    // every return queue must have held a flit, and at stage 1 a second one behind it
+    // every return queue must have held a flit, and at stage 1 more than its stop threshold
     for (int s = 0; s < 3; s++) begin
       string text;
       text = "";
@@ -1155,7 +1207,7 @@ module monrovia_tb;
           int most;
           most = net.parked_most[spx_net_model::slot(RETURN, s, t, i)];
           text = {text, $sformatf(" %0d", most)};
-          if (most < (s == 0 ? 2 : 1))
+          if (most < parked_wanted(s, i))
             fail($sformatf("bank groups: the %s queue of return stage %0d in tile %0d held at most %0d flits",
                            i == 0 ? "straight" : "cross", s + 1, t, most));
         end
@@ -1282,15 +1334,16 @@ module monrovia_tb;
     read_range(1024, 1279);
 
     // CTRL written while one port reads or writes its own tile's bank every other cycle
-    // The last read keeps its tile busy 7 cycles longer than the last write, so the port must
-    // reopen 7 cycles later. Requests are spaced so that the last read is alone in the reorder
-    // buffer, with no response of an earlier read in the response register behind it.
+    // The last read keeps its tile busy to its response register, the last write only to its
+    // bank register, so the port must reopen that many cycles later after a read. Requests are
+    // spaced so that the last read is alone in the reorder buffer, with no response of an
+    // earlier read in the response register behind it.
     for (int p = 0; p < PORTS; p++) begin
       longint gap[2];
       for (int kind = 0; kind < 2; kind++) reopen_gap(p, kind, (2 * p + kind + 1) % 8, gap[kind]);
-      if (gap[1] - gap[0] != 7)
-        fail($sformatf("port %0d reopened %0d cycles after its last read, %0d after its last write; the read must keep its tile busy 7 cycles longer",
-                       p, gap[1], gap[0]));
+      if (gap[1] - gap[0] != LATENCY - WRITE_BANK_EDGE)
+        fail($sformatf("port %0d reopened %0d cycles after its last read, %0d after its last write; the read must keep its tile busy %0d cycles longer",
+                       p, gap[1], gap[0], LATENCY - WRITE_BANK_EDGE));
       else if (p == 0) $display("CTRL written under load: port reopens %0d cycles after its last write, %0d after its last read", gap[0], gap[1]);
     end
     set_config(0, 8'hFF);
@@ -1752,10 +1805,18 @@ module monrovia_tb;
     traffic(GEN_OWN_BANK);
     clk_wait(800);
     drain();
+    // reads every cycle: a read holds its entry to edge n + 14, so 14 entries keep the port open
     valid_pct = 100;
     reads_only = 1;
     traffic(GEN_OWN_BANK);
-    clk_wait(300);
+    clk_wait(40);
+    start_window();
+    clk_wait(260);
+    window_on = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (window_port[p] != window_cycles)
+        fail($sformatf("port %0d reading its own banks every cycle accepted %0d reads in %0d cycles",
+                       p, window_port[p], window_cycles));
     drain();
     reads_only = 0;
 
@@ -1776,7 +1837,51 @@ module monrovia_tb;
     latency_exact = 0;
     $display("FIGURE latency_max %0d", latency_max);
     if (latency_max > LATENCY_BOUND) fail($sformatf("latency %0d above the bound", latency_max));
+
+    // port 0 reading bank 0 every cycle, with one write of port 1 among its reads
+    // The write meets the stream at request stage 1 and delays every later read of it by one
+    // cycle, so the reorder buffer must hold port 0 for exactly one cycle.
+    set_config(0, 8'hFF);
+    reorder_stall();
     test_collisions();
+  endtask
+
+  task automatic reorder_stall();
+    longint base;
+    longint first;
+    longint last;
+    int reads;
+    request_t r;
+    net_start();
+    base = cycle + 10;
+    for (int k = 0; k < 60; k++) begin
+      r.write = 0;
+      r.address = 16 * k;
+      r.data = '0;
+      r.at = base + k;
+      list_push(0, r);
+    end
+    r.write = 1;
+    r.address = 16 * 200;
+    r.data = random_word();
+    r.at = base + 20;
+    list_push(1, r);
+    net_accepts.delete();
+    run_lists();
+    net_stop();
+    first = -1;
+    last = -1;
+    reads = 0;
+    foreach (net_accepts[k])
+      if (net_accepts[k].port == 0) begin
+        if (first < 0) first = net_accepts[k].at;
+        last = net_accepts[k].at;
+        reads++;
+      end
+    $display("port 0 with one conflict in its reads: %0d reads accepted over %0d edges", reads, last - first + 1);
+    if (reads != 60 || last - first + 1 != 61)
+      fail($sformatf("port 0 took %0d edges for its %0d reads, where the one delayed read must cost exactly one edge",
+                     last - first + 1, reads));
   endtask
 
   function automatic int grant_count(bit covered[2][3][8][2]);
@@ -1875,8 +1980,8 @@ module monrovia_tb;
     end
 
     // a lone write, then a lone read, of each port to its own tile's bank
-    // The tile stays busy to the bank register at edge 4 after a write and to the response
-    // register at edge 11 after a read, so the ports must close for sleep 7 cycles later.
+    // The tile stays busy to the bank register at edge 5 after a write and to the response
+    // register at edge 13 after a read, so the ports must close for sleep 8 cycles later.
     for (int p = 0; p < PORTS; p++) begin
       longint hold[2];
       for (int kind = 0; kind < 2; kind++) begin
@@ -1897,9 +2002,9 @@ module monrovia_tb;
         hold[kind] = closed - first_accept_cycle[p];
         if (closed < 0) fail($sformatf("port %0d: no sleep within 120 cycles of a lone %s", p, kind ? "read" : "write"));
       end
-      if (hold[1] - hold[0] != 7)
-        fail($sformatf("port %0d: sleep %0d cycles after a lone read, %0d after a lone write; the read must keep its tile busy 7 cycles longer",
-                       p, hold[1], hold[0]));
+      if (hold[1] - hold[0] != LATENCY - WRITE_BANK_EDGE)
+        fail($sformatf("port %0d: sleep %0d cycles after a lone read, %0d after a lone write; the read must keep its tile busy %0d cycles longer",
+                       p, hold[1], hold[0], LATENCY - WRITE_BANK_EDGE));
       else if (p == 0) $display("sleep %0d cycles after a lone write, %0d after a lone read", hold[0], hold[1]);
     end
 

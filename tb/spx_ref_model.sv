@@ -6,8 +6,10 @@ package spx_ref_pkg;
   localparam int BANKS = 16;
   localparam int ROWS = 256;
   localparam int WORDS = 4096;
-  localparam int LATENCY = 11;
+  localparam int LATENCY = 13;
   localparam int LATENCY_BOUND = 14;
+  localparam int WRITE_BANK_EDGE = 5;
+  localparam int ROB_DEPTH = 14;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // register map
@@ -398,8 +400,14 @@ package spx_ref_pkg;
     rob_entry_t rob[PORTS][32];
     int rob_count[PORTS];
 
+    // link registers in front of request stage 3 and return stage 1, by network, tile and input,
+    // and the cross stop one register late, as the sender sees it
+    flit_t link[2][8][2];
+    bit stop_late[2][8];
+
     // what the last step produced
     bit [7:0] responded;
+    bit [7:0] wrote;
     int response_id[PORTS];
     longint response_latency[PORTS];
 
@@ -438,6 +446,9 @@ package spx_ref_pkg;
           queued_max[n][s] = 0;
           for (int t = 0; t < 8; t++) begin
             out[n][s][t] = none;
+            link[n][t][0] = none;
+            link[n][t][1] = none;
+            stop_late[n][t] = 0;
             for (int i = 0; i < 2; i++) begin
               parked_count[slot(n, s, t, i)] = 0;
               parked_most[slot(n, s, t, i)] = 0;
@@ -452,6 +463,7 @@ package spx_ref_pkg;
         read_reg[t] = none;
       end
       responded = '0;
+      wrote = '0;
       overtake_cases = 0;
       error = "";
       next_id = 0;
@@ -516,12 +528,44 @@ package spx_ref_pkg;
       endcase
     endfunction
 
-    static function int threshold(int net, int s);
-      return (net == RETURN && s == 0) ? 1 : 2;
+    // the one stage of each network whose inputs pass a link register
+    static function int link_stage(int net);
+      return net == REQUEST ? 2 : 0;
     endfunction
 
-    static function int depth(int net, int s);
-      return (net == RETURN && s == 0) ? 4 : 2;
+    static function bit has_link(int net, int s);
+      return s == link_stage(net);
+    endfunction
+
+    // replay queue depths and stop thresholds, input 0 straight and 1 cross
+    static function int depth(int net, int s, int i);
+      if (!has_link(net, s)) return 2;
+      if (net == REQUEST) return i == 0 ? 2 : 3;
+      return i == 0 ? 5 : 6;
+    endfunction
+
+    static function int threshold(int net, int s, int i);
+      int inflight;
+      int late;
+      int linked;
+      inflight = net == RETURN && s == 0 ? 3 : 0;
+      linked = has_link(net, s);
+      late = linked && i == 1;
+      return depth(net, s, i) - inflight - late - linked;
+    endfunction
+
+    function bit stop_seen(int net, int s, int t, int i);
+      if (has_link(net, s) && i == 1) return stop_late[net][t];
+      return stop[net][s][t][i];
+    endfunction
+
+    function bit ready_allowed(int p);
+      return front_count[p] < 2 && rob_count[p] < ROB_DEPTH;
+    endfunction
+
+    // room whatever the next request turns out to be, so a write taken at this edge counts as a read
+    function bit ready_owed(int p);
+      return front_count[p] < 2 && rob_count[p] + int'(wrote[p]) < ROB_DEPTH;
     endfunction
 
     function bit idle();
@@ -531,6 +575,8 @@ package spx_ref_pkg;
           for (int t = 0; t < 8; t++)
             if (out[n][s][t].valid || parked_count[slot(n, s, t, 0)] > 0 || parked_count[slot(n, s, t, 1)] > 0) return 0;
       for (int t = 0; t < 8; t++) if (bank_reg[t].valid || sram[t].valid || read_reg[t].valid) return 0;
+      for (int n = 0; n < 2; n++)
+        for (int t = 0; t < 8; t++) if (link[n][t][0].valid || link[n][t][1].valid) return 0;
       return 1;
     endfunction
 
@@ -542,51 +588,72 @@ package spx_ref_pkg;
       if (!f.valid) return 1;
       if (s < 2) begin
         d = route(net, s + 1, f);
-        return !stop[net][s + 1][d][d == t ? 0 : 1];
+        return !stop_seen(net, s + 1, d, d == t ? 0 : 1);
       end
       if (net == RETURN || f.write) return 1;
       d = route(RETURN, 0, f);
-      return !stop[RETURN][0][d][d == t ? 0 : 1];
+      return !stop_seen(RETURN, 0, d, d == t ? 0 : 1);
     endfunction
 
     // one clock edge: requests accepted at this edge come in, responses of this edge go out
     function void step(longint clock_edge, timed_t accepted[$]);
       bit move[2][3][8];
       flit_t arrival[2][3][8][2];
+      flit_t sent[2][3][8][2];
       bit front_sent[PORTS];
+      int front_held[PORTS];
+      int rob_held[PORTS];
       flit_t none;
       none = '{default: 0};
+
+      // req_ready for this edge was set at the edge before, from what the port held after it
+      for (int p = 0; p < PORTS; p++) begin
+        front_held[p] = front_count[p];
+        rob_held[p] = rob_count[p];
+      end
 
       for (int n = 0; n < 2; n++)
         for (int s = 0; s < 3; s++)
           for (int t = 0; t < 8; t++) begin
             move[n][s][t] = moves(n, s, t);
-            arrival[n][s][t][0] = none;
-            arrival[n][s][t][1] = none;
+            sent[n][s][t][0] = none;
+            sent[n][s][t][1] = none;
           end
 
-      // what every register sends, by the node output it reaches
+      // what every register sends, by the node output it is meant for
       for (int u = 0; u < 8; u++) begin
         int unsigned d;
         front_sent[u] = 0;
         if (front_count[u] > 0) begin
           d = route(REQUEST, 0, front[u][0]);
-          if (!stop[REQUEST][0][d][d == u ? 0 : 1]) begin
-            arrival[REQUEST][0][d][d == u ? 0 : 1] = front[u][0];
+          if (!stop_seen(REQUEST, 0, d, d == u ? 0 : 1)) begin
+            sent[REQUEST][0][d][d == u ? 0 : 1] = front[u][0];
             front_sent[u] = 1;
           end
         end
         if (read_reg[u].valid) begin
           d = route(RETURN, 0, read_reg[u]);
-          arrival[RETURN][0][d][d == u ? 0 : 1] = read_reg[u];
+          sent[RETURN][0][d][d == u ? 0 : 1] = read_reg[u];
         end
         for (int n = 0; n < 2; n++)
           for (int s = 1; s < 3; s++)
             if (out[n][s - 1][u].valid && move[n][s - 1][u]) begin
               d = route(n, s, out[n][s - 1][u]);
-              arrival[n][s][d][d == u ? 0 : 1] = out[n][s - 1][u];
+              sent[n][s][d][d == u ? 0 : 1] = out[n][s - 1][u];
             end
       end
+
+      // a link register passes on what it took at the edge before
+      for (int n = 0; n < 2; n++)
+        for (int s = 0; s < 3; s++)
+          for (int t = 0; t < 8; t++)
+            for (int i = 0; i < 2; i++)
+              if (has_link(n, s)) begin
+                arrival[n][s][t][i] = link[n][t][i];
+                link[n][t][i] = sent[n][s][t][i];
+              end else arrival[n][s][t][i] = sent[n][s][t][i];
+      for (int n = 0; n < 2; n++)
+        for (int t = 0; t < 8; t++) stop_late[n][t] = stop[n][link_stage(n)][t][1];
 
       // responses leave in order, one a cycle, the edge after their entry was written
       responded = '0;
@@ -668,16 +735,17 @@ package spx_ref_pkg;
               if (pick == i && from_queue[i]) unpark(here + i);
               if (arrival[n][s][t][i].valid && !(pick == i && !from_queue[i]))
                 park(here + i, arrival[n][s][t][i]);
-              if (parked_count[here + i] > depth(n, s) && error == "")
+              if (parked_count[here + i] > depth(n, s, i) && error == "")
                 error = $sformatf("replay queue overflow at %s stage %0d tile %0d input %0d",
                                   n == REQUEST ? "request" : "return", s + 1, t, i);
               if (parked_count[here + i] > queued_max[n][s]) queued_max[n][s] = parked_count[here + i];
-              stop[n][s][t][i] = parked_count[here + i] >= threshold(n, s);
+              stop[n][s][t][i] = parked_count[here + i] >= threshold(n, s, i);
             end
           end
 
       // front ends
       for (int p = 0; p < PORTS; p++) if (front_sent[p]) front_pop(p);
+      wrote = '0;
       foreach (accepted[k]) begin
         flit_t f;
         rob_entry_t e;
@@ -689,8 +757,11 @@ package spx_ref_pkg;
         f.write = accepted[k].write;
         f.age = clock_edge;
         front_push(f);
-        if (front_count[f.port] > 2 && error == "")
+        if (f.write) wrote[f.port] = 1;
+        if (front_held[f.port] >= 2 && error == "")
           error = $sformatf("port %0d accepted with both front-end entries full", f.port);
+        if (rob_held[f.port] >= ROB_DEPTH && error == "")
+          error = $sformatf("port %0d accepted with all %0d reorder buffer entries held", f.port, ROB_DEPTH);
         if (!f.write) begin
           e.id = f.id;
           e.accepted = clock_edge;

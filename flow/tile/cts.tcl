@@ -9,13 +9,14 @@ set tag [asap7_tag [lindex $tile_flavours 0]]
 
 # scan enable tree
 # repair_design strings the enable through a dozen levels of buffers, each with a share of
-# the scan flops. The buffers behind the port buffer are replaced by a tree of two levels,
-# cut by location into leaves of at most 64 pins and branches of at most 10 leaves.
+# the scan flops. The buffers behind the port buffer are replaced by a tree of three levels,
+# cut by location into leaves of at most 64 pins, branches of at most 10 leaves and trunks of
+# at most four branches.
 set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 if {![string match BUF* [[$port_buffer getMaster] getName]]} {
   error "scan_en has no port buffer"
 }
-# An x16 by the pin drives the branch buffers spread over the whole tile: with an x6 their
+# An x16 by the pin drives the buffers below it, spread over the whole tile: with an x6 the
 # input slew was 0.344 ns at SS against the limit of 0.32 (run tile-r1).
 $port_buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_$tag]
 foreach iterm [$port_buffer getITerms] {
@@ -87,23 +88,36 @@ set leaves {}
 foreach cluster [location_clusters $loads 64] {
   lappend leaves [list $cluster {*}[centre $cluster]]
 }
-set branches [location_clusters $leaves 10]
+set branches {}
+foreach branch [location_clusters $leaves 10] {
+  lappend branches [list $branch {*}[centre $branch]]
+}
+
+# The port buffer drives trunk buffers of at most four branches each. Driving all 16 branches
+# over the 103.9 um tile, it left 13 branch inputs at up to 0.448 ns of slew (run tile-r6).
+set trunks [location_clusters $branches 4]
 set index 0
-foreach branch $branches {
-  set branch_net [enable_buffer scan_enable_branch_$index [centre $branch] $enable]
-  foreach leaf $branch {
-    set cluster [lindex $leaf 0]
-    set leaf_net [enable_buffer scan_enable_leaf_$index [centre $cluster] $branch_net]
-    foreach load $cluster {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $leaf_net
+set trunk_index 0
+foreach trunk $trunks {
+  set trunk_net [enable_buffer scan_enable_trunk_$trunk_index [centre $trunk] $enable]
+  incr trunk_index
+  foreach branch_item $trunk {
+    set branch [lindex $branch_item 0]
+    set branch_net [enable_buffer scan_enable_branch_$index [centre $branch] $trunk_net]
+    foreach leaf $branch {
+      set cluster [lindex $leaf 0]
+      set leaf_net [enable_buffer scan_enable_leaf_$index [centre $cluster] $branch_net]
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr index
     }
-    incr index
   }
 }
 global_connect
-puts "cts: scan enable tree of [llength $branches] branch and [llength $leaves] leaf buffers for [llength $loads] pins, $removed buffers removed"
+puts "cts: scan enable tree of [llength $trunks] trunk, [llength $branches] branch and [llength $leaves] leaf buffers for [llength $loads] pins, $removed buffers removed"
 detailed_placement
 
 # clock gates

@@ -18,7 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# The M5 stripes are centred in the core. From a fixed offset the last pair stopped 10.3 um short
+# of the core's east edge on the 103.9 um tile, and static IR there reached 1.27% (run tile-r6).
+set core [$block getCoreArea]
+set core_width [expr {([$core xMax] - [$core xMin]) / double([$block getDbUnitsPerMicron])}]
+set m5_pitch 10.8
+set m5_pair [expr {2 * 0.12 + 0.072}]
+set m5_count [expr {int(($core_width - $m5_pair) / $m5_pitch) + 1}]
+set m5_offset [expr {($core_width - ($m5_count - 1) * $m5_pitch - $m5_pair) / 2 + 0.06}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid tile -layer M6 -width $tile_m6_width -spacing $tile_m6_spacing \
   -pitch $tile_m6_pitch -offset $tile_m6_offset
 add_pdn_connect -grid tile -layers {M1 M2}

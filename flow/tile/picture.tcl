@@ -4,8 +4,12 @@ set database 4_place.odb
 if {$stage eq "route"} {
   set database $::env(TILE_FINAL).odb
 }
-read_db build/monrovia_tile/$database
-set image build/monrovia_tile/$stage.png
+set tile_build build/monrovia_tile
+if {[info exists ::env(TILE_BUILD)]} {
+  set tile_build $::env(TILE_BUILD)
+}
+read_db $tile_build/$database
+set image $tile_build/$stage.png
 
 # placed cells, pins and the M5 and M6 straps; the rails would hide the cells
 set view {

@@ -6,9 +6,9 @@ TILE_RTL := $(addprefix rtl/, spx_pkg.sv spx_clock_gate.sv spx_swizzle.sv spx_fr
 TILE_SDC := constraints/monrovia_tile_func.sdc constraints/monrovia_tile_shift.sdc
 TILE_TCL := flow/common/asap7.tcl flow/common/checks.tcl flow/tile/tile.tcl flow/tile/scan.tcl
 TILE_STAMPED := flow/common/stamped.sh
-TILE_OPENROAD = env TILE_VT="$(TILE_VT)" openroad -no_init -no_splash -threads 4 -exit
+TILE_OPENROAD = env TILE_VT="$(TILE_VT)" TILE_BUILD=$(TILE_BUILD) openroad -no_init -no_splash -threads 4 -exit
 TILE_LOG = -log $(TILE_BUILD)/$(1).log
-TILE_ROUTER = env TILE_VT="$(TILE_VT)" openroad -no_init -no_splash -threads 8 -exit
+TILE_ROUTER = env TILE_VT="$(TILE_VT)" TILE_BUILD=$(TILE_BUILD) openroad -no_init -no_splash -threads 8 -exit
 TILE_LATE_TCL := $(TILE_TCL) flow/tile/corners.tcl
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-abstract
@@ -143,10 +143,10 @@ tile-eco-route: tile-finish
 	  $(TILE_ROUTER) $(call TILE_LOG,7_eco_route) flow/tile/eco.tcl
 
 tile-picture: tile-place
-	env TILE_PICTURE=place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/tile/picture.tcl
+	env TILE_BUILD=$(TILE_BUILD) TILE_PICTURE=place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/tile/picture.tcl
 
 tile-picture-route: $(TILE_FINAL_STAGE)
-	env TILE_PICTURE=route TILE_FINAL=$(TILE_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/tile/picture.tcl
+	env TILE_BUILD=$(TILE_BUILD) TILE_PICTURE=route TILE_FINAL=$(TILE_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/tile/picture.tcl
 
 # both modes read strictly, checked for unconstrained endpoints, macros and supplies
 tile-constraints: tile-gplace
@@ -194,7 +194,7 @@ tile-release-check: tile-views
 tile-release-check-bad:
 	rm -rf $(TILE_BUILD)/release-bad && mkdir -p $(TILE_BUILD)/release-bad
 	for view in $(TILE_RELEASE_VIEWS); do cp $(TILE_RELEASE)/$$view $(TILE_BUILD)/release-bad/$$view; done
-	sed -i '0,/SIZE 98.28 BY 95.04/s//SIZE 98.28 BY 95.07/' $(TILE_BUILD)/release-bad/monrovia_tile.lef
+	sed -i '0,/^  SIZE /s//  SIZE 1/' $(TILE_BUILD)/release-bad/monrovia_tile.lef
 	if flow/tile/release_check.sh $(TILE_BUILD)/release-bad $(TILE_RELEASE) $(TILE_RELEASE_VIEWS) \
 	  > $(TILE_BUILD)/release-bad.log 2>&1; then \
 	  echo "release_check.sh passed a changed LEF"; exit 1; \

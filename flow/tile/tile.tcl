@@ -3,6 +3,9 @@ source flow/common/checks.tcl
 source flow/tile/scan.tcl
 
 set tile_build build/monrovia_tile
+if {[info exists ::env(TILE_BUILD)]} {
+  set tile_build $::env(TILE_BUILD)
+}
 set tile_flavours $::env(TILE_VT)
 set_thread_count 4
 

@@ -157,10 +157,11 @@ TOP_ECO_SYNC_BUFFER ?= BUFx4_ASAP7_75t_L
 # buffers in series ahead of each port's synchroniser (flow/top/eco_route.tcl)
 TOP_ECO_SYNC_CHAIN ?= 0:1 1:1 2:1 3:2 4:2 5:1 6:1 7:1
 # Clock cells that take another flavour, to move the tiles' clock pins (flow/top/eco_route.tcl).
-# On top-r9's routed layout these three in LVT put tiles 0 and 1 about 19 ps later at SS (tile
-# pin spread 19.5 to 11.6 ps), which moved the worst stage-3 setup from -99.7 to -86.6 ps with
-# hold and insertion unchanged (runs/top-r10.rst).
-TOP_ECO_CLOCK_VT ?= clock_trunk_2_0:L gen_tile_gate[0].tile_gate.gate:L gen_tile_gate[1].tile_gate.gate:L
+# On top-r9's routed layout three swaps to LVT (clock_trunk_2_0 and the gates of tiles 0 and 1)
+# put tiles 0 and 1 about 19 ps later at SS, which moved the worst stage-3 setup from -99.7 to
+# -86.6 ps (runs/top-r10.rst) and took the insertion 0.3 ps over its limit. None is made since
+# the stage-3 and return stage-1 links have link registers.
+TOP_ECO_CLOCK_VT ?=
 # 1 adds slew and setup repair (off: see flow/top/eco_route.tcl)
 TOP_ECO_REPAIR ?= 0
 TOP_ECO_SLEW_MARGIN ?= 10
