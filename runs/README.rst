@@ -422,6 +422,15 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - 164.3 mW full; idle 4.5%, partial 31.2%
+   * - ``tile-r6``
+     - tile
+     - with the link registers: routed, ECO, views, sign-off run (FAIL on hold, slew, IR and the bench)
+     - +8.09 after the ECO, extracted
+     - 0
+     - -10.51 (sign-off -4.8 at FF)
+     - n/a
+     - 0 router violations
+     - 40,741 cells, 103.896 x 100.440 um, 66%
 
 Records
 -------
@@ -484,3 +493,5 @@ Records
 - ``top-r12.rst``: runs ``top-r12`` and ``top-r13``, the link repeater ECO on ``top-r11``'s layout.
 - ``levels-r7.rst``: run ``levels-r7`` (flat timing on ``top-r11``).
 - ``power-r6.rst``: run ``power-r6`` (power on ``top-r11``).
+- ``tile-r6.rst``: run ``tile-r6``, the tile with the link registers, its sign-off run
+  (``tile-r6-signoff.txt``) and the flow's fixes that followed.

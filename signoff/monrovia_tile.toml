@@ -80,6 +80,12 @@ name = "tile_id*"
 modes = ["func"]
 input_ns = [0.0, 0.05]
 
+# the links into link registers keep their functional minimum in shift
+[[timing.port]]
+name = ["s3_in_*", "r1_in_*"]
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

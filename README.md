@@ -44,20 +44,26 @@ Every open item stands in `signoff/pending`. The figures below name the run that
 the records in [runs/](runs/README.rst) say which sources each run used.
 
 RTL freeze: commit `cf3d283` (the hash copy register beside each tile, for a top timing miss in
-run `top-g8`). Later RTL changes need a reason from a report, a review or a failing test.
+run `top-g8`). Later RTL changes need a reason from a report, a review or a failing test. Two
+came after it, in commit `5a222d0`:
+
+| change | reason |
+|---|---|
+| link registers at both inputs of request stage 3 and return stage 1, the links between tiles i and i^4, with deeper queues there; conflict-free read latency 11 to 13 | the top's sign-off on `top-r11` missed setup on exactly these links, by 86.6 ps on the stage-3 flits and 58.2 ps on the return stage-1 flits, and no clock offset, sizing or link repeater ECO did better than -85.4 ps (`runs/top-r10.rst`, `runs/top-r12.rst`) |
+| the reorder buffer counts an entry that leaves at an edge without a new read as free for the next | bench `+test=latency` and `+test=hotspot`: with the buffer full, `req_ready` stayed low one cycle with room, against the specification's section Throughput (`runs/tile-r6.rst`) |
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, full load | at least 134 GB/s | 135.74 GB/s | bench `+test=workload` |
-| conflict-free read latency | at most 14 cycles | 11 | bench `+test=latency` |
+| throughput, full load | at least 134 GB/s | 135.74 GB/s, with the link registers | bench `+test=workload` |
+| conflict-free read latency | at most 14 cycles | 13 with the link registers (11 before) | bench `+test=latency` |
 | core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +7.4 ps (sign-off, an output; +11.0 ps inside) | `tile-eco`, `tile-r3` |
 | | | top -86.6 ps at sign-off after its routing ECO (-99.7 ps on `top-r9`); flat -136.3 ps (links across tiles) | `top-r11`, `levels-r7` |
 | placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top +0.08 ps (wires estimated on M4 and M5) | `tile-p2`, `top-r5` |
-| tile size | about 25,000 cells | 24,953 synthesised; 36,754 routed, 7,644 of them hold buffers | `tile-r2`, `tile-r3` |
+| tile size | about 25,000 cells | 27,702 synthesised with the link registers (24,953 before); 40,741 routed, 8,735 of them hold buffers | `tile-r6` |
 | top size of its own | about 15,000 cells | 12,064 synthesised; 25,511 placed with 11,016 repeaters (`top-r3`); 27,057 routed without fill and taps (`top-r5`; 28,116 on `top-r4`) | `top-r3`, `top-r5` |
-| tile utilisation | 52% | 54% placed; 65.8% routed | `tile-p2`, `tile-r3` |
+| tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r6` |
 | SLVT share, both levels | at most 25% | 12.09% of 320,718 cells: eight tiles of `7_eco` and the top's `8_eco_route` | `levels-r7` |
 | top global route | no overflow | 1,326 after repair (1,475 on `top-r5`) | `top-r9` |
 | hold at SS and FF, every mode | slack at least 0 | tile +3.9 ps (sign-off); top +2.8 ps at FF at sign-off after its routing ECO; flat +13.5 ps at SS and +2.8 ps at FF | `tile-r3`, `top-r11`, `levels-r7` |
@@ -175,7 +181,7 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking bench and reference model |
-| `model/` | Murphi models of the node messages and the node pipeline |
+| `model/` | Murphi models of the node messages, the node pipeline and the replay queues' flow control |
 | `doc/` | specification, interface manual, design review, integration notes |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, scan, placement and routing stages |
