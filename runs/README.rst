@@ -431,6 +431,15 @@ Figures come from the logs named in each record.
      - n/a
      - 0 router violations
      - 40,741 cells, 103.896 x 100.440 um, 66%
+   * - ``top-r14``
+     - top
+     - on the tile of ``tile-r6``: routed, ECO by threshold voltage (routing ECO stopped)
+     - -41.14 after the ECO, extracted (-58.05 at finish)
+     - -2,013
+     - -1.35 at FF
+     - 1,545 after repair
+     - 573 router violations
+     - 939.17 x 270.44 um, 26,248 placed cells
 
 Records
 -------
@@ -495,3 +504,5 @@ Records
 - ``power-r6.rst``: run ``power-r6`` (power on ``top-r11``).
 - ``tile-r6.rst``: run ``tile-r6``, the tile with the link registers, its sign-off run
   (``tile-r6-signoff.txt``) and the flow's fixes that followed.
+- ``top-r14.rst``: run ``top-r14``, the top on the tile with link registers, to its ECO by
+  threshold voltage.

@@ -9,7 +9,18 @@ slave, counters, clock gates and memory BIST.
 
 ![the top after its routing ECO: eight tiles in a row, the SRAM pairs and bank buses below, the links in the channels and the north band; run top-r11](runs/top-r11.png)
 
-The block is **not signed off**. The tile is signed off: its routed layout after an ECO by
+The block is **not signed off**. Since commit `5a222d0` the RTL has link registers on the
+links between tiles i and i^4 (read latency 13). The tile built with them (run `tile-r6`,
+103.896 x 100.440 um) fails its sign-off on hold (-4.8 ps at FF at the new link registers), on
+13 slew misses in the scan enable tree and on static IR (1.27% against 0.6%), each traced in
+`runs/tile-r6.rst`; the flow now carries a fix for each, not yet through a tile run, so the tile
+views in `views/monrovia_tile` are those of `tile-r6` and a rebuilt tile will not match them.
+The top built on that tile (run `top-r14`, to its ECO by threshold voltage, no sign-off) reads
+setup -41.1 ps, no longer on the links but at the requester ports, because its clock tree was
+built on the clocked tile's view (`runs/top-r14.rst`); hold misses by 1.35 ps at FF. The
+figures below that name earlier runs are of the RTL before the link registers.
+
+Before the link registers the tile was signed off: its routed layout after an ECO by
 threshold voltage gives SIGNOFF PASS, with setup +11.0 ps, output setup +7.4 ps and hold
 +3.9 ps (run `tile-eco`, rebuilt from a clean checkout with the same figures in `tile-r3`, and
 again on new machines in `tile-r4` and `tile-r5`, whose sign-off runs passed). The tile's views as released to
