@@ -440,6 +440,24 @@ Figures come from the logs named in each record.
      - 1,545 after repair
      - 573 router violations
      - 939.17 x 270.44 um, 26,248 placed cells
+   * - ``tile-r7``
+     - tile
+     - ``7_eco`` with the fixes for ``tile-r6``'s misses; sign-off FAIL (hold, ir; electrical open)
+     - +8.11 after the ECO, extracted (+7.3 at sign-off)
+     - 0
+     - +1.41 (-0.46 at FF at sign-off)
+     - 0
+     - 0
+     - 103.896 x 100.440 um, 40,343 routed cells
+   * - ``top-r15``
+     - top
+     - on the routed views of ``tile-r6``: tree and global route (detailed route stopped in its second pass)
+     - -5.24 at global route, estimated
+     - -10
+     - +5.25
+     - 1,506 after repair
+     - 32,378 after the first pass
+     - 939.17 x 270.44 um, 26,140 placed cells
 
 Records
 -------
@@ -506,3 +524,7 @@ Records
   (``tile-r6-signoff.txt``) and the flow's fixes that followed.
 - ``top-r14.rst``: run ``top-r14``, the top on the tile with link registers, to its ECO by
   threshold voltage.
+- ``tile-r7.rst``: run ``tile-r7``, the tile with the fixes for ``tile-r6``'s misses, and its
+  sign-off run (``tile-r7-signoff.txt``).
+- ``top-r15.rst``: run ``top-r15``, the top's tree on the routed tile's views, to global route,
+  with ``top-r15-congestion.png``.

@@ -25,24 +25,24 @@ monrovia,timed_endpoints,53298
 monrovia,wire_length_um,2.9247e+06
 monrovia_tile,bench_block_gbps,135.74
 monrovia_tile,bench_collision_grants,96
-monrovia_tile,bench_cycles,4086
-monrovia_tile,bench_hotspot_max_latency,54
-monrovia_tile,bench_latency_max,11
+monrovia_tile,bench_cycles,4088
+monrovia_tile,bench_hotspot_max_latency,62
+monrovia_tile,bench_latency_max,13
 monrovia_tile,bench_stride_pitch128_rate,1
 monrovia_tile,bench_stride_pitch16_rate,1
 monrovia_tile,bench_stride_pitch256_rate,1
 monrovia_tile,bench_stride_pitch32_rate,1
 monrovia_tile,bench_stride_pitch512_rate,1
 monrovia_tile,bench_stride_pitch64_rate,1
-monrovia_tile,cell_area_um2,5774.07
-monrovia_tile,core_area_um2,8828.48
-monrovia_tile,die_area_um2,9340.53
+monrovia_tile,cell_area_um2,6480.17
+monrovia_tile,core_area_um2,9893.87
+monrovia_tile,die_area_um2,10435.3
 monrovia_tile,excepted_endpoints,0
 monrovia_tile,exceptions,2
-monrovia_tile,hold_slack_ns,0.003876
+monrovia_tile,hold_slack_ns,-0.000464
 monrovia_tile,period_ns,0.943
-monrovia_tile,power_mw,13.0914
-monrovia_tile,setup_slack_ns,0.007359
-monrovia_tile,synth_cells,24953
-monrovia_tile,timed_endpoints,34396
-monrovia_tile,wire_length_um,223839
+monrovia_tile,power_mw,14.8675
+monrovia_tile,setup_slack_ns,0.007335
+monrovia_tile,synth_cells,27570
+monrovia_tile,timed_endpoints,39208
+monrovia_tile,wire_length_um,246398

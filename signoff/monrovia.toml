@@ -6,7 +6,7 @@ patience = 4
 top = "build/monrovia"
 top_final = "8_eco_route"
 tile = "build/monrovia_tile"
-tile_final = "7_eco"
+tile_final = "8_eco_repair"
 
 [files]
 synth = "$top/1_synth.v"
@@ -390,6 +390,24 @@ sources.VDD = [
     ["M9", 867.000, 169.000],
     ["M9", 867.000, 175.000],
     ["M9", 867.000, 181.000],
+    ["M9", 927.000, 19.000],
+    ["M9", 927.000, 25.000],
+    ["M9", 927.000, 31.000],
+    ["M9", 917.000, 19.000],
+    ["M9", 917.000, 25.000],
+    ["M9", 917.000, 31.000],
+    ["M9", 927.000, 119.000],
+    ["M9", 927.000, 125.000],
+    ["M9", 927.000, 131.000],
+    ["M9", 917.000, 119.000],
+    ["M9", 917.000, 125.000],
+    ["M9", 917.000, 131.000],
+    ["M9", 927.000, 219.000],
+    ["M9", 927.000, 225.000],
+    ["M9", 927.000, 231.000],
+    ["M9", 917.000, 219.000],
+    ["M9", 917.000, 225.000],
+    ["M9", 917.000, 231.000],
 ]
 sources.VSS = [
     ["M9", 32.000, 69.000],
@@ -662,4 +680,16 @@ sources.VSS = [
     ["M9", 872.000, 219.000],
     ["M9", 872.000, 225.000],
     ["M9", 872.000, 231.000],
+    ["M9", 932.000, 69.000],
+    ["M9", 932.000, 75.000],
+    ["M9", 932.000, 81.000],
+    ["M9", 922.000, 69.000],
+    ["M9", 922.000, 75.000],
+    ["M9", 922.000, 81.000],
+    ["M9", 932.000, 169.000],
+    ["M9", 932.000, 175.000],
+    ["M9", 932.000, 181.000],
+    ["M9", 922.000, 169.000],
+    ["M9", 922.000, 175.000],
+    ["M9", 922.000, 181.000],
 ]

@@ -1,7 +1,7 @@
 source flow/tile/tile.tcl
 
 # TILE_VIEW is SS, TT or FF for a timing view, or lef; TILE_FINAL is the stage the views
-# describe (4_place before the tree, 4_cts with it, 6_final or 7_eco once routed), and TILE_VIEWS
+# describe (4_place before the tree, 4_cts with it, 6_final, 7_eco or 8_eco_repair once routed), and TILE_VIEWS
 # where they go
 set view $::env(TILE_VIEW)
 set final $::env(TILE_FINAL)

@@ -71,8 +71,8 @@ tile-finish: tile-route
 
 # views for the top from the routed tile: LEF, and Liberty at each corner from a session
 # of its own; TILE_FINAL names the last stage that the tile went through
-TILE_FINAL := 7_eco
-TILE_FINAL_STAGE := tile-eco
+TILE_FINAL := 8_eco_repair
+TILE_FINAL_STAGE := tile-eco-repair
 
 tile-views: $(TILE_FINAL_STAGE) | $(TILE_BUILD)/views
 	$(TILE_STAMPED) $(TILE_BUILD)/views/monrovia_tile.lef $(TILE_BUILD)/$(TILE_FINAL).odb \
@@ -135,11 +135,24 @@ tile-eco: tile-finish
 	$(TILE_STAMPED) $(TILE_BUILD)/7_eco.gds $(TILE_BUILD)/7_eco.def flow/tile/gds.sh -- \
 	  flow/tile/gds.sh $(TILE_BUILD) "$(TILE_VT)" 7_eco
 
+# the ECO on the routed tile after 7_eco (flow/tile/eco_repair.tcl): slew and hold repair on
+# the extracted parasitics, the touched nets routed again; the tile's final stage since tile-r8
+TILE_ECO_SLEW_MARGIN ?= 10
+TILE_ECO_HOLD_MARGIN ?= 5
+.PHONY: tile-eco-repair
+tile-eco-repair: tile-eco
+	$(TILE_STAMPED) $(TILE_BUILD)/8_eco_repair.odb $(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/7_eco.spef \
+	  flow/tile/eco_repair.tcl flow/tile/eco_common.tcl $(TILE_LATE_TCL) $(TILE_SDC) -- \
+	  env TILE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
+	  $(TILE_ROUTER) $(call TILE_LOG,8_eco_repair) flow/tile/eco_repair.tcl
+	$(TILE_STAMPED) $(TILE_BUILD)/8_eco_repair.gds $(TILE_BUILD)/8_eco_repair.def flow/tile/gds.sh -- \
+	  flow/tile/gds.sh $(TILE_BUILD) "$(TILE_VT)" 8_eco_repair
+
 # the ECO that resizes, buffers and routes again (flow/tile/eco.tcl); it stopped in detailed
 # route on a pin without access (DRT-1231), and its database is not the tile's final one
 tile-eco-route: tile-finish
 	$(TILE_STAMPED) $(TILE_BUILD)/7_eco_route.odb $(TILE_BUILD)/6_final.odb \
-	  flow/tile/eco.tcl $(TILE_LATE_TCL) $(TILE_SDC) -- \
+	  flow/tile/eco.tcl flow/tile/eco_common.tcl $(TILE_LATE_TCL) $(TILE_SDC) -- \
 	  $(TILE_ROUTER) $(call TILE_LOG,7_eco_route) flow/tile/eco.tcl
 
 tile-picture: tile-place
@@ -177,7 +190,7 @@ ci-tile: tile-constraints tile-check-floorplan tile-check-floorplan-bad
 # The tile's views as released to the top (LEF, Liberty at SS, TT and FF), committed in
 # views/monrovia_tile so that on a new machine the top can start at once on
 # TILE_VIEWS=views/monrovia_tile while the tile is rebuilt beside it; the top needs the tile's
-# GDS only at its finish (TOP_TILE_GDS=build/monrovia_tile/7_eco.gds). tile-release writes them
+# GDS only at its finish (TOP_TILE_GDS=build/monrovia_tile/8_eco_repair.gds). tile-release writes them
 # from the tile's final views; tile-release-check fails unless a rebuilt tile gives them byte for
 # byte, and tile-release-check-bad must see it fail on a copy with one line changed.
 TILE_RELEASE := views/monrovia_tile
