@@ -449,6 +449,15 @@ Figures come from the logs named in each record.
      - 0
      - 0
      - 103.896 x 100.440 um, 40,343 routed cells
+   * - ``tile-r8``
+     - tile
+     - ECO ``8_eco_repair`` on ``tile-r7``: repaired, detailed route stopped in its retry after DRT-1231
+     - +8.11 after the repair, extracted parasitics kept
+     - 0
+     - +5.21
+     - 0
+     - 627 after the second pass; 11,845 after the retry's first
+     - 16 cells changed
    * - ``top-r15``
      - top
      - on the routed views of ``tile-r6``: tree and global route (detailed route stopped in its second pass)
@@ -526,5 +535,6 @@ Records
   threshold voltage.
 - ``tile-r7.rst``: run ``tile-r7``, the tile with the fixes for ``tile-r6``'s misses, and its
   sign-off run (``tile-r7-signoff.txt``).
+- ``tile-r8.rst``: run ``tile-r8``, the slew and hold ECO on the routed tile.
 - ``top-r15.rst``: run ``top-r15``, the top's tree on the routed tile's views, to global route,
   with ``top-r15-congestion.png``.

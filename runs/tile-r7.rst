@@ -28,7 +28,7 @@ The routed tile has 40,343 cells without fill and taps, 8,485 of them hold buffe
 ``7_eco.def``). The scan enable tree no longer has a slew miss, and the 13 of ``tile-r6`` are
 gone; the 25 slew misses are all loads of one net, ``net2922``, a placement buffer
 (``BUFx10_ASAP7_75t_L``) with 104 loads in the reorder buffer's response data. Its far pins read
-0.283 ns at global route, where ``repair_design`` judged them, and 0.338 ns after extraction.
+0.283 ns at global route, where ``repair_design`` judged them, and 0.338 ns at FF after extraction.
 Resizing its driver to ``BUFx16f`` in a trial session left 16 of the 25 misses, since the wire's
 resistance dominates.
 

@@ -7,8 +7,9 @@ the tiles about 37 ps early (``runs/top-r14.rst``)::
 
     make top-finish TILE_VIEWS=views/monrovia_tile TOP_ROUTE_THREADS=12 TOP_DROUTE_END_ITER=7
 
-The tile views of ``tile-r7`` and ``tile-r8`` were not yet written when it started; their clock
-path inside the tile is built by the same tree stage, and their Liberty was not read by this run.
+The tile views of ``tile-r7`` were not yet written when it started. They have since been
+released into ``views/monrovia_tile``: the LEF is byte for byte that of ``tile-r6``, the Liberty
+views are new and were not read by this run, so the next top run starts again from synthesis.
 Detailed route was stopped in its second pass (28,522 violations after the first, 18,231 at half
 of the second, 50 minutes into it) to free the machine for the tile's ECO and sign-off, since at
 that pace its eight passes would not have ended in this session. There is no routed top, GDS,

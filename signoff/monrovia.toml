@@ -6,7 +6,7 @@ patience = 4
 top = "build/monrovia"
 top_final = "8_eco_route"
 tile = "build/monrovia_tile"
-tile_final = "8_eco_repair"
+tile_final = "7_eco"
 
 [files]
 synth = "$top/1_synth.v"

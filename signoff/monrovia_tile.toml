@@ -2,7 +2,7 @@ include = "signoff/monrovia_tile.limits.toml"
 design = "designs/monrovia_tile.json"
 
 [vars]
-final = "8_eco_repair"
+final = "7_eco"
 
 [files]
 synth = "build/monrovia_tile/1_synth.v"

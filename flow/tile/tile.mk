@@ -71,8 +71,8 @@ tile-finish: tile-route
 
 # views for the top from the routed tile: LEF, and Liberty at each corner from a session
 # of its own; TILE_FINAL names the last stage that the tile went through
-TILE_FINAL := 8_eco_repair
-TILE_FINAL_STAGE := tile-eco-repair
+TILE_FINAL := 7_eco
+TILE_FINAL_STAGE := tile-eco
 
 tile-views: $(TILE_FINAL_STAGE) | $(TILE_BUILD)/views
 	$(TILE_STAMPED) $(TILE_BUILD)/views/monrovia_tile.lef $(TILE_BUILD)/$(TILE_FINAL).odb \
@@ -136,7 +136,9 @@ tile-eco: tile-finish
 	  flow/tile/gds.sh $(TILE_BUILD) "$(TILE_VT)" 7_eco
 
 # the ECO on the routed tile after 7_eco (flow/tile/eco_repair.tcl): slew and hold repair on
-# the extracted parasitics, the touched nets routed again; the tile's final stage since tile-r8
+# the extracted parasitics, the touched nets routed again. Not yet the tile's final stage: on
+# run tile-r8 its detailed route stopped on a pin without access (DRT-1231) after three passes,
+# and its retry had not ended when it was stopped (runs/tile-r8.rst).
 TILE_ECO_SLEW_MARGIN ?= 10
 TILE_ECO_HOLD_MARGIN ?= 5
 .PHONY: tile-eco-repair
@@ -190,7 +192,7 @@ ci-tile: tile-constraints tile-check-floorplan tile-check-floorplan-bad
 # The tile's views as released to the top (LEF, Liberty at SS, TT and FF), committed in
 # views/monrovia_tile so that on a new machine the top can start at once on
 # TILE_VIEWS=views/monrovia_tile while the tile is rebuilt beside it; the top needs the tile's
-# GDS only at its finish (TOP_TILE_GDS=build/monrovia_tile/8_eco_repair.gds). tile-release writes them
+# GDS only at its finish (TOP_TILE_GDS=build/monrovia_tile/7_eco.gds). tile-release writes them
 # from the tile's final views; tile-release-check fails unless a rebuilt tile gives them byte for
 # byte, and tile-release-check-bad must see it fail on a copy with one line changed.
 TILE_RELEASE := views/monrovia_tile

@@ -10,15 +10,21 @@ slave, counters, clock gates and memory BIST.
 ![the top after its routing ECO: eight tiles in a row, the SRAM pairs and bank buses below, the links in the channels and the north band; run top-r11](runs/top-r11.png)
 
 The block is **not signed off**. Since commit `5a222d0` the RTL has link registers on the
-links between tiles i and i^4 (read latency 13). The tile built with them (run `tile-r6`,
-103.896 x 100.440 um) fails its sign-off on hold (-4.8 ps at FF at the new link registers), on
-13 slew misses in the scan enable tree and on static IR (1.27% against 0.6%), each traced in
-`runs/tile-r6.rst`; the flow now carries a fix for each, not yet through a tile run, so the tile
-views in `views/monrovia_tile` are those of `tile-r6` and a rebuilt tile will not match them.
-The top built on that tile (run `top-r14`, to its ECO by threshold voltage, no sign-off) reads
-setup -41.1 ps, no longer on the links but at the requester ports, because its clock tree was
-built on the clocked tile's view (`runs/top-r14.rst`); hold misses by 1.35 ps at FF. The
-figures below that name earlier runs are of the RTL before the link registers.
+links between tiles i and i^4 (read latency 13). The tile built with them and with the flow's
+fixes for `tile-r6`'s misses (run `tile-r7`, 103.896 x 100.440 um, 27,570 cells synthesised)
+gives SIGNOFF FAIL with 23 items passed: hold misses by 0.46 ps at FF on one input, 25 loads of
+one net miss the slew limit (0.338 ns against 0.32), and static IR on VDD is 0.899% against
+0.6% at two clock buffers midway between M5 stripes (`runs/tile-r7.rst`). Run `tile-r8` adds an
+ECO stage on that layout (`8_eco_repair`: slew and hold repair on the extracted parasitics, the
+touched nets routed again): it closed both misses on the extracted parasitics, but its
+detailed route stopped on a pin without access (DRT-1231) and its retry had not ended when it
+was stopped, so the tile's last stage is still `7_eco`, whose views are released in
+`views/monrovia_tile` (`runs/tile-r8.rst`). The top was rebuilt with its clock tree on the routed
+tile's views (run `top-r15`): the tiles' registers now sit at 496 to 504 ps at SS against a mean
+of 496.5 ps for the top's own, and global route reads setup -5.2 ps and hold +5.3 ps, estimated
+(-27.7 ps on `top-r14`); its detailed route was stopped in its second pass for machine time, so
+there is no routed top on the link-register RTL yet (`runs/top-r15.rst`). The figures below that
+name earlier runs are of the RTL before the link registers.
 
 Before the link registers the tile was signed off: its routed layout after an ECO by
 threshold voltage gives SIGNOFF PASS, with setup +11.0 ps, output setup +7.4 ps and hold
@@ -69,18 +75,18 @@ came after it, in commit `5a222d0`:
 |---|---|---|---|
 | throughput, full load | at least 134 GB/s | 135.74 GB/s, with the link registers | bench `+test=workload` |
 | conflict-free read latency | at most 14 cycles | 13 with the link registers (11 before) | bench `+test=latency` |
-| core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +7.4 ps (sign-off, an output; +11.0 ps inside) | `tile-eco`, `tile-r3` |
-| | | top -86.6 ps at sign-off after its routing ECO (-99.7 ps on `top-r9`); flat -136.3 ps (links across tiles) | `top-r11`, `levels-r7` |
+| core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +7.3 ps at sign-off with the link registers (+7.4 ps before them, `tile-eco`, `tile-r3`) | `tile-r7` |
+| | | top with the link registers: -5.2 ps at global route, estimated (`top-r15`), -41.1 ps after its ECO on `top-r14`; before them -86.6 ps at sign-off after its routing ECO, flat -136.3 ps (links across tiles) | `top-r15`, `top-r14`, `top-r11`, `levels-r7` |
 | placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top +0.08 ps (wires estimated on M4 and M5) | `tile-p2`, `top-r5` |
-| tile size | about 25,000 cells | 27,702 synthesised with the link registers (24,953 before); 40,741 routed, 8,735 of them hold buffers | `tile-r6` |
+| tile size | about 25,000 cells | 27,570 synthesised with the link registers (24,953 before); 40,343 routed, 8,485 of them hold buffers | `tile-r7` |
 | top size of its own | about 15,000 cells | 12,064 synthesised; 25,511 placed with 11,016 repeaters (`top-r3`); 27,057 routed without fill and taps (`top-r5`; 28,116 on `top-r4`) | `top-r3`, `top-r5` |
-| tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r6` |
+| tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r7` |
 | SLVT share, both levels | at most 25% | 12.09% of 320,718 cells: eight tiles of `7_eco` and the top's `8_eco_route` | `levels-r7` |
 | top global route | no overflow | 1,326 after repair (1,475 on `top-r5`) | `top-r9` |
-| hold at SS and FF, every mode | slack at least 0 | tile +3.9 ps (sign-off); top +2.8 ps at FF at sign-off after its routing ECO; flat +13.5 ps at SS and +2.8 ps at FF | `tile-r3`, `top-r11`, `levels-r7` |
+| hold at SS and FF, every mode | slack at least 0 | tile -0.46 ps at FF at sign-off on one input with the link registers (+3.9 ps before them, `tile-r3`); top +2.8 ps at FF at sign-off after its routing ECO, before the link registers; flat +13.5 ps at SS and +2.8 ps at FF | `tile-r7`, `top-r11`, `levels-r7` |
 | clock insertion from the `clk` pin | at most 595 ps, late-derated | 595.3 ps at a register of tile 0, flat at SS, missed by 0.3 ps since the routing ECO clocks tiles 0 and 1 about 19 ps later (592.8 ps on `levels-r6`, 647.8 ps on `levels-r5`, 757.8 ps with the builder's own tree on `levels-r3`) | `levels-r7` |
 | skew across all tiles | at most 100 ps | 134.9 ps flat at SS, 83.7 ps at FF; 52.0 ps nominal inside a tile | `levels-r7`, `tile-r3` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.515% (VSS), 0.493% (VDD); top 1.35% (VDD) and 1.75% (VSS) at sign-off (3.17% and 3.42% on `top-r4`, whose M7 straps were half as dense) | `tile-r3`, `top-r11` |
+| static IR drop | 0.6% tile, 1.8% top | tile with the link registers 0.899% on VDD, missed, VSS passes (0.493% and 0.515% before them on `tile-r3`); top 1.35% (VDD) and 1.75% (VSS) at sign-off (3.17% and 3.42% on `top-r4`, whose M7 straps were half as dense) | `tile-r7`, `top-r11` |
 | idle and partial-load power | at most 15% and 40% of full load | 4.5% and 31.2% of 164.3 mW (both levels extracted) | `power-r6` |
 | DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top: `drc` passes its judged rules on the fifth of its windows that the deck ran; 213 router violations after its routing ECO (235 in sign-off's own count, and 21 shorts) and 4 shorts in `lvs` | `tile-r5`, `top-r11` |
 | scan shift, every chain | all chains shift | tile 4 chains of `7_eco`: pass; top's 3 chains and the 32 tile chains through it: 83 of 83 pass | `tile-r3`, `top-r11` |
@@ -141,17 +147,16 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
   `make wells-top` stands in for it (every n-well of the merged GDS must touch a tap cell's
   n-well: 0 of 4,273 untied on `top-r5`), and `make wells-top-bad` shows it failing once the
   tiles' taps are cleared (1,416 untied).
-- Timing at the top: setup -86.6 ps at sign-off after the routing ECO (-99.7 ps on `top-r9`),
-  on the stage-3 links across the tiles only, both ways between tiles i and i^4 (-136.3 ps flat
-  on `top-r11`, on a stage-2 to stage-3 link; flat reads each tile's own clock arrivals, where
-  the tile's view gives one insertion). No clock offset can do better than
-  -85.4 ps there (`runs/top-r10.rst`); sizing and flavour gained nothing more. The plan keeps
-  three cycles of the read latency (11 of 14 used) for link pipeline registers, which these
-  links now call for; none has been added. On `top-r5`'s worst link
-  the tile's clock-to-output (380 ps) and input setup (242 ps) left 321 ps, before uncertainty
-  and skew, for three repeaters and their wires across half the block, which took 353 ps
-  (`runs/top-r5.rst`). Hold passes at sign-off in every mode, and flat (+2.8 ps at FF,
-  `levels-r7`).
+- Timing at the top before the link registers: setup -86.6 ps at sign-off after the routing ECO
+  (-99.7 ps on `top-r9`), on the stage-3 links across the tiles only, both ways between tiles i
+  and i^4 (-136.3 ps flat on `top-r11`); no clock offset did better than -85.4 ps there
+  (`runs/top-r10.rst`). The link registers (commit `5a222d0`) use two of the three cycles that
+  the plan kept for them. On them the top read -41.1 ps after its ECO by threshold voltage on
+  `top-r14`, at the requester ports, since its tree was built on the clocked tile's view, and
+  -5.2 ps at global route on `top-r15`, whose tree was built on the routed tile's views; no
+  top on the link-register RTL has been routed to its end and signed off.
+- The top of `top-r15` was built on the released views of `tile-r6`; `views/monrovia_tile` now
+  holds those of `tile-r7` (the same LEF, new Liberty), which no top run has read yet.
 - The clock: flat insertion 595.3 ps misses its 595 ps by 0.3 ps, since the routing ECO clocks
   tiles 0 and 1 about 19 ps later for setup on the stage-3 links (592.8 ps on `levels-r6`), and
   skew 134.9 ps misses its 100 ps at SS (`levels-r7`; 140.1 ps on `levels-r6`). Each tile's own registers spread
@@ -168,7 +173,11 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
   with M7 straps of each net 5.4 um apart (3.17% and 3.42% on `top-r4` with 10.8 um).
 - The tile's ECO gave 13 clock gates SLVT twins, which brought their registers' clock 11 ps
   earlier and widened the tile's spread from 40.9 to 52.0 ps at SS.
-- The 7,644 hold buffers that make the tile's shift paths pass at FF take its utilisation to 66%.
+- The 8,485 hold buffers that make the tile's shift paths pass at FF take its utilisation to 66%
+  (`tile-r7`; 7,644 on `tile-r3`).
+- Static IR in the tile: 0.899% on VDD against 0.6% on `tile-r7`, at two abutting clock buffers
+  of the register tree's second level midway between M5 stripes 10.8 um apart, where the M1 and
+  M2 rails alone feed them (`runs/tile-r7.rst`); VSS passes. No fix has run.
 - The power figures come from the top's layout with its router violations left
   (`runs/power-r6.rst`).
 - The 10-bit age rests on a measured bound, not a proof: the hot-spot run's longest read latency
@@ -207,12 +216,12 @@ The test command, which CI runs:
 
     make ci
 
-It passed in about 10 minutes on a fresh clone of commit `019051d` with an empty HOME, while a detailed route of the top used 13 of the machine's 15 cores. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
+It passed (`ci: 9 passed, 0 failed`) in about 15 minutes on a fresh clone of commit `90a6ebe` with an empty HOME, beside a tile's detailed route on 8 of the machine's 15 cores. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
 line and branch coverage of the RTL, the tile's flow through global placement with its
 constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on its
 synthesised netlist), and the four-state reset test with its bad input. Other targets:
 `make model` (Murphi, outside CI), `make tile-place`, `make tile-abstract` (views of the placed
-tile), `make tile-finish tile-views` (the routed tile and its views), `make tile-eco`,
+tile), `make tile-finish tile-views` (the routed tile and its views), `make tile-eco` (by threshold voltage, `7_eco`), `make tile-eco-repair` (slew and hold repair on the routed tile, `8_eco_repair`, its last stage),
 `make top-grt` (the top's placement study), `make top-route top-finish` (the top's back end),
 `make tile-cts-views` (views of the clocked tile before routing, for a top that starts early),
 `make tile-release tile-release-check tile-release-check-bad` (the released views in
