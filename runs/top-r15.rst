@@ -10,7 +10,7 @@ the tiles about 37 ps early (``runs/top-r14.rst``)::
 The tile views of ``tile-r7`` were not yet written when it started. They have since been
 released into ``views/monrovia_tile``: the LEF is byte for byte that of ``tile-r6``, the Liberty
 views are new and were not read by this run, so the next top run starts again from synthesis.
-Detailed route was stopped in its second pass (28,522 violations after the first, 18,231 at half
+Detailed route was stopped in its second pass (32,378 violations after the first, 18,231 at half
 of the second, 50 minutes into it) to free the machine for the tile's ECO and sign-off, since at
 that pace its eight passes would not have ended in this session. There is no routed top, GDS,
 sign-off or picture of a routed layout from this run.

@@ -216,7 +216,7 @@ The test command, which CI runs:
 
     make ci
 
-It passed (`ci: 9 passed, 0 failed`) in about 15 minutes on a fresh clone of commit `90a6ebe` with an empty HOME, beside a tile's detailed route on 8 of the machine's 15 cores. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
+It passed (`ci: 9 passed, 0 failed`) in about 12 minutes on a fresh clone of commit `8867a8f` with an empty HOME, on an otherwise idle machine (and in 15 minutes on `90a6ebe` beside a tile's detailed route on 8 of its 15 cores). It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
 line and branch coverage of the RTL, the tile's flow through global placement with its
 constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on its
 synthesised netlist), and the four-state reset test with its bad input. Other targets:
