@@ -248,6 +248,13 @@ while {[gets $report line] >= 0} {
     if {$net eq "NULL"} {
       set net [$block findNet [string map {\\ {}} $name]]
     }
+    # the finish stage renames a net that shares its name with a cell (flow/top/finish.tcl)
+    if {$net eq "NULL"} {
+      set plain [string map {\\ {}} $name]
+      if {[$block findInst $plain] ne "NULL"} {
+        set net [$block findNet ${plain}_out]
+      }
+    }
     if {$net eq "NULL"} {
       error "eco-route: net $name of the router's report is not in the database"
     }
