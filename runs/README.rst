@@ -487,13 +487,31 @@ Figures come from the logs named in each record.
      - 939.17 x 270.44 um, 26,359 placed cells
    * - ``top-r18``
      - top
-     - ``top-r16`` with the supply stack pads on the tracks, on the views of ``tile-r9``: first pass of detailed route
-     - -11.09 at global route, estimated
-     - n/a
-     - +10.03 at global route, estimated
+     - ``top-r16`` with the supply stack pads on the tracks, on the views of ``tile-r9``: first pass of detailed route, finish, ECO by threshold voltage, routing ECO with 41 passes (``8_eco_route``); sign-off FAIL
+     - -19.38 after the routing ECO, extracted (-12.5 at sign-off; -11.09 at global route)
+     - -147.5
+     - +8.99 after the routing ECO (hold passes at sign-off)
      - 1,534 after repair
-     - 28,601 after the first pass
+     - 28,601 after the first pass, 157 after the routing ECO; 42,513 ``V4.S.1-2-3`` in sign-off's drc
      - 939.17 x 270.44 um, 26,311 placed cells
+   * - ``levels-r8``
+     - both
+     - flat timing and SLVT share on the top's ``8_eco_route`` of ``top-r18`` and the tile's ``7_eco`` of ``tile-r9``
+     - -99.8 at SS
+     - -32,630
+     - +4.8 at SS, -2.3 at FF
+     - n/a
+     - n/a
+     - insertion 611.3 ps, skew 151.7 ps; SLVT 9.87%
+   * - ``power-r7``
+     - both
+     - power of the three workloads on ``top-r18`` and ``tile-r9``, extracted, at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full load 177.0 mW of standard cells; idle 4.1%, partial 33.1%
 
 Records
 -------
@@ -570,4 +588,7 @@ Records
 - ``top-r16.rst``: run ``top-r16``, the top's first sign-off on the link-register RTL, with its
   detailed route bounded to the first pass (``top-r16-signoff.txt``, ``top-r16.png``).
 - ``top-r18.rst``: run ``top-r18``, the supply stack pads on the routing tracks, to the detailed
-  route's first pass.
+  route's first pass, then through the routing ECO and sign-off (``top-r18-signoff.txt``,
+  ``top-r18.png``).
+- ``levels-r8.rst``: run ``levels-r8`` (flat timing on ``top-r18``).
+- ``power-r7.rst``: run ``power-r7`` (power on ``top-r18``).

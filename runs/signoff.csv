@@ -1,28 +1,28 @@
 name,figure,value
 monrovia,bench_block_gbps,135.74
 monrovia,bench_collision_grants,96
-monrovia,bench_cycles,4086
-monrovia,bench_hotspot_max_latency,54
-monrovia,bench_latency_max,11
+monrovia,bench_cycles,4088
+monrovia,bench_hotspot_max_latency,62
+monrovia,bench_latency_max,13
 monrovia,bench_stride_pitch128_rate,1
 monrovia,bench_stride_pitch16_rate,1
 monrovia,bench_stride_pitch256_rate,1
 monrovia,bench_stride_pitch32_rate,1
 monrovia,bench_stride_pitch512_rate,1
 monrovia,bench_stride_pitch64_rate,1
-monrovia,cell_area_um2,4233.71
-monrovia,core_area_um2,235892
-monrovia,die_area_um2,237009
+monrovia,cell_area_um2,4341.71
+monrovia,core_area_um2,252815
+monrovia,die_area_um2,253989
 monrovia,excepted_endpoints,498
 monrovia,exceptions,28
-monrovia,hold_slack_ns,-0
+monrovia,hold_slack_ns,0.007926
 monrovia,max_delays_ns,12.786
 monrovia,period_ns,0.943
-monrovia,power_mw,201.741
-monrovia,setup_slack_ns,-0.09969
+monrovia,power_mw,213.978
+monrovia,setup_slack_ns,-0.012468
 monrovia,synth_cells,12094
 monrovia,timed_endpoints,53298
-monrovia,wire_length_um,2.9247e+06
+monrovia,wire_length_um,3.04157e+06
 monrovia_tile,bench_block_gbps,135.74
 monrovia_tile,bench_collision_grants,96
 monrovia_tile,bench_cycles,4088

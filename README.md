@@ -7,7 +7,7 @@ a tile (`monrovia_tile`: front end, reorder buffer, one node output of each stag
 and two bank controllers) placed eight times, and a top (`monrovia`) with the SRAMs, the AHB-Lite
 slave, counters, clock gates and memory BIST.
 
-![the top after its routing ECO: eight tiles in a row, the SRAM pairs and bank buses below, the links in the channels and the north band; run top-r11](runs/top-r11.png)
+![the top after its routing ECO on the link-register RTL: eight tiles in a row, the SRAM pairs and bank buses, the links in the channels and the north band; run top-r18](runs/top-r18.png)
 
 The block is **not signed off**. Since commit `5a222d0` the RTL has link registers on the
 links between tiles i and i^4 (read latency 13). The tile built with them (run `tile-r9`,
@@ -20,15 +20,20 @@ margins at global route; its views are released in `views/monrovia_tile` (the sa
 stage: its detailed route stopped on a pin without access (DRT-1231) (`runs/tile-r8.rst`). The
 top was rebuilt with its clock tree on the routed tile's views (run `top-r15`: the tiles'
 registers at 496 to 504 ps at SS against a mean of 496.5 ps for the top's own). The top on the
-link-register RTL reached the sign-off command for the first time in run `top-r16`, with its
-detailed route bounded to its first pass (32,097 router violations left) and no ECO stage: SIGNOFF
-FAIL with 23 items passed (IR 1.766% on VDD and power pass; setup -92.9 ps on the stage-3 links
-and hold -6.6 ps at FF on the extracted first-pass wires, against -11.8 ps and +6.4 ps estimated
-at global route; 925 shorts; the port reset synchronisers' clock, which only the ECO stage
-fixes) (`runs/top-r16.rst`). Most of that pass's violations sit at the supply stacks from the
-cell rails to M7, whose pads on M3 to M6 lie off the routing tracks.
-Run `top-r18` put those pads on the tracks: the first pass left 28,601 violations, 12,206 of them
-against the supplies (16,040 on `top-r16`) (`runs/top-r18.rst`).
+link-register RTL was first signed off with its detailed route bounded to its first pass (run
+`top-r16`, `runs/top-r16.rst`). Run `top-r18`, with the supply stack pads on the routing tracks,
+was taken through finish, its ECO by threshold voltage and the routing ECO, whose 41 detailed-route
+passes left 157 router violations, all at the tiles' east and west edges or over the tiles
+(`runs/top-r18.rst`). Its sign-off gives SIGNOFF FAIL with 23 items passed (IR 1.571% on VDD and 1.419% on VSS, power, bench, equivalence and more): setup -12.5 ps at SS
+on 16 paths from the `req_addr` inputs into tile 1 (the stage-3 links now pass), hold passes in
+every mode, 107 slew misses at SS at link repeater inputs, 180 routing violations and 1 short in
+`lvs` at the tiles' edges, port skew 50.0 ps against 47.15 ps at FF at one port's reset
+synchroniser, and drc fails on 42,513 V4 spacing
+violations that the pads on the tracks brought into the supply stacks (four cuts 24 nm apart, the
+deck wants 33; 244 on `top-r16`), which the next top run must mend in `flow/top/pdn.tcl`. Flat
+timing across both levels on it (`levels-r8`) reads -99.8 ps of setup at SS on the stage-3 link
+registers, hold -2.3 ps at FF at four port inputs, insertion 611.3 ps and skew 151.7 ps; power of
+the three workloads (`power-r7`) passes its ratios.
 The figures below that name earlier runs are of the RTL before the link registers.
 
 Before the link registers the tile was signed off: its routed layout after an ECO by
@@ -81,20 +86,20 @@ came after it, in commit `5a222d0`:
 | throughput, full load | at least 134 GB/s | 135.74 GB/s, with the link registers | bench `+test=workload` |
 | conflict-free read latency | at most 14 cycles | 13 with the link registers (11 before) | bench `+test=latency` |
 | core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +5.0 ps at sign-off with the link registers (+7.3 ps on `tile-r7`; +7.4 ps before them, `tile-eco`, `tile-r3`) | `tile-r9` |
-| | | top with the link registers: -92.9 ps at sign-off on a detailed route bounded to its first pass (`top-r16`; -11.8 ps at its global route, estimated), -5.2 ps at global route (`top-r15`), -41.1 ps after its ECO on `top-r14`; before them -86.6 ps at sign-off after its routing ECO, flat -136.3 ps (links across tiles) | `top-r16`, `top-r15`, `top-r14`, `top-r11`, `levels-r7` |
+| | | top with the link registers: -12.5 ps at sign-off after the routing ECO, on 16 paths from the `req_addr` inputs into tile 1, the stage-3 links passing (`top-r18`; -19.4 ps extracted in the flow); flat -99.8 ps on the stage-3 link registers (`levels-r8`); -92.9 ps on a detailed route bounded to its first pass (`top-r16`); before them -86.6 ps at sign-off (`top-r11`) | `top-r18`, `levels-r8`, `top-r16`, `top-r11` |
 | placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top +0.08 ps (wires estimated on M4 and M5) | `tile-p2`, `top-r5` |
 | tile size | about 25,000 cells | 27,570 synthesised with the link registers (24,953 before); 40,173 routed, 8,456 of them hold buffers | `tile-r9` |
 | top size of its own | about 15,000 cells | 12,064 synthesised; 25,511 placed with 11,016 repeaters (`top-r3`); 27,057 routed without fill and taps (`top-r5`; 28,116 on `top-r4`) | `top-r3`, `top-r5` |
 | tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r9` |
-| SLVT share, both levels | at most 25% | 12.09% of 320,718 cells: eight tiles of `7_eco` and the top's `8_eco_route` | `levels-r7` |
-| top global route | no overflow | 1,326 after repair (1,475 on `top-r5`) | `top-r9` |
-| hold at SS and FF, every mode | slack at least 0 | tile +3.1 ps at FF at sign-off with the link registers (-0.46 ps on `tile-r7`; +3.9 ps before them, `tile-r3`); top +2.8 ps at FF at sign-off after its routing ECO, before the link registers; flat +13.5 ps at SS and +2.8 ps at FF | `tile-r9`, `top-r11`, `levels-r7` |
-| clock insertion from the `clk` pin | at most 595 ps, late-derated | 595.3 ps at a register of tile 0, flat at SS, missed by 0.3 ps since the routing ECO clocks tiles 0 and 1 about 19 ps later (592.8 ps on `levels-r6`, 647.8 ps on `levels-r5`, 757.8 ps with the builder's own tree on `levels-r3`) | `levels-r7` |
-| skew across all tiles | at most 100 ps | 134.9 ps flat at SS, 83.7 ps at FF; 52.0 ps nominal inside a tile | `levels-r7`, `tile-r3` |
-| static IR drop | 0.6% tile, 1.8% top | tile with the link registers 0.427% on VDD and 0.268% on VSS (0.899% on VDD on `tile-r7`, with M5 pairs twice as far apart; 0.493% and 0.515% before the link registers on `tile-r3`); top with the link registers 1.766% (VDD) and 1.371% (VSS) at sign-off (`top-r16`); before them 1.35% and 1.75% (`top-r11`; 3.17% and 3.42% on `top-r4`, whose M7 straps were half as dense) | `tile-r9`, `top-r16`, `top-r11` |
-| idle and partial-load power | at most 15% and 40% of full load | 4.5% and 31.2% of 164.3 mW (both levels extracted) | `power-r6` |
-| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules, `tile-r9`); top with the link registers, detailed route bounded to its first pass: 32,097 router violations, 925 shorts in `lvs`, 24 `drc` rules fail (`top-r16`); top before them: `drc` passes its judged rules on the fifth of its windows that the deck ran; 213 router violations after its routing ECO (235 in sign-off's own count, and 21 shorts) and 4 shorts in `lvs` | `tile-r9`, `top-r16`, `top-r11` |
-| scan shift, every chain | all chains shift | tile 4 chains of `7_eco`: 13 of 13 pass with the link registers (`tile-r9`, `make scan-shift-tile`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass on `6_final` of `top-r16` (`make scan-shift-top`), and on `top-r11` before the link registers | `tile-r9`, `top-r16`, `top-r11` |
+| SLVT share, both levels | at most 25% | 9.87% of 348,841 cells: eight tiles of `tile-r9`'s `7_eco` and the top's `8_eco_route` of `top-r18`, with the link registers (12.09% of 320,718 before them, `levels-r7`) | `levels-r8` |
+| top global route | no overflow | 1,534 after repair with the link registers (`top-r18`); 1,326 before them (`top-r9`) | `top-r18`, `top-r9` |
+| hold at SS and FF, every mode | slack at least 0 | tile +3.1 ps at FF at sign-off with the link registers (`tile-r9`); top passes in every mode at sign-off after its routing ECO (`top-r18`); flat +4.8 ps at SS and -2.3 ps at FF on four paths from the `req_addr` inputs into tile 7 (`levels-r8`) | `tile-r9`, `top-r18`, `levels-r8` |
+| clock insertion from the `clk` pin | at most 595 ps, late-derated | with the link registers 611.3 ps at a return stage-1 link register of tile 7, flat at SS, missed by 16.3 ps (`levels-r8` on `top-r18`); before them 595.3 ps (`levels-r7`), 592.8 ps (`levels-r6`), 757.8 ps with the builder's own tree (`levels-r3`) | `levels-r8` |
+| skew across all tiles | at most 100 ps | with the link registers 151.7 ps flat at SS, 113.2 ps at FF (`levels-r8`); before them 134.9 ps at SS (`levels-r7`); 52.0 ps nominal inside a tile (`tile-r3`) | `levels-r8`, `levels-r7`, `tile-r3` |
+| static IR drop | 0.6% tile, 1.8% top | tile with the link registers 0.427% on VDD and 0.268% on VSS (0.899% on VDD on `tile-r7`, with M5 pairs twice as far apart); top with the link registers 1.571% (VDD) and 1.419% (VSS) at sign-off after its routing ECO (`top-r18`; 1.766% and 1.371% on `top-r16`); before them 1.35% and 1.75% (`top-r11`) | `tile-r9`, `top-r18`, `top-r16` |
+| idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.1% of 177.0 mW with the link registers (both levels extracted, `top-r18` and `tile-r9`); 4.5% and 31.2% of 164.3 mW before them (`power-r6`) | `power-r7` |
+| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules, `tile-r9`); top with the link registers after its routing ECO: 157 router violations (180 in sign-off's `routing`), 1 short in `lvs`, `drc` fails on 42,513 V4 spacing violations of the supply stacks' vias and 6 M6 bends (`top-r18`); 32,097 router violations and 925 shorts on a first-pass route (`top-r16`); before them 213 router violations and 4 shorts (`top-r11`) | `tile-r9`, `top-r18`, `top-r16`, `top-r11` |
+| scan shift, every chain | all chains shift | tile 4 chains of `7_eco`: 13 of 13 pass with the link registers (`tile-r9`, `make scan-shift-tile`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass on `8_eco_route` of `top-r18` (`make scan-shift-top`), as on `top-r16` and `top-r11` | `tile-r9`, `top-r18` |
 
 ## Design review findings
 
@@ -150,8 +155,8 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
   (`TAPCELL_ASAP7_75t_R`), so it reports every row inside the eight tiles, which the tiles'
   own `TAPCELL_ASAP7_75t_L` tie, as untied. This stands in `signoff/pending` as a `tool:` row;
   `make wells-top` stands in for it (every n-well of the merged GDS must touch a tap cell's
-  n-well: 0 of 4,273 untied on `top-r5`, 0 of 4,353 on `top-r16`), and `make wells-top-bad` shows
-  it failing once the tiles' taps are cleared (1,416 untied; 1,496 on `top-r16`).
+  n-well: 0 of 4,273 untied on `top-r5`, 0 of 4,353 on `top-r16` and `top-r18`), and `make wells-top-bad` shows
+  it failing once the tiles' taps are cleared (1,416 untied; 1,496 on `top-r16` and `top-r18`).
 - Timing at the top before the link registers: setup -86.6 ps at sign-off after the routing ECO
   (-99.7 ps on `top-r9`), on the stage-3 links across the tiles only, both ways between tiles i
   and i^4 (-136.3 ps flat on `top-r11`); no clock offset did better than -85.4 ps there
@@ -160,23 +165,28 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
   `top-r14`, at the requester ports, since its tree was built on the clocked tile's view, and
   -5.2 ps at global route on `top-r15`, whose tree was built on the routed tile's views. Run
   `top-r16` read -11.8 ps at global route and -92.9 ps at sign-off on a detailed route bounded
-  to its first pass, whose detours and shorts are in the extracted wires; no top on the
-  link-register RTL has been routed to its end.
-- The top's sign-off on `top-r16` fails `clocks` on the port reset synchronisers' clock (port
-  skew 106.9 ps at SS against 47.15 ps), since no ECO stage ran; the ECO's synchroniser buffers
-  made it pass on `top-r11`. Its `record` item fails since the top's figures in
-  `runs/signoff.csv` are still those of `top-r11`, before the link registers.
+  to its first pass. Routed to its end with the routing ECO (`top-r18`), the top passes setup on
+  the stage-3 links at sign-off and misses by 12.5 ps on 16 paths from the `req_addr` inputs into
+  tile 1; flat timing on the same layout reads -99.8 ps at the stage-3 link registers inside the
+  tiles (`levels-r8`), a difference between the tile's view and its own clock arrivals that was not
+  taken apart.
+- The supply stacks of `flow/top/pdn.tcl` with their pads on the routing tracks (since `top-r18`)
+  carry M4-M5 vias whose four cuts stand 24 nm apart, where the deck wants 33 nm: sign-off's `drc`
+  on `top-r18` counts 42,513 `V4.S.1-2-3` violations (244 on `top-r16`). The fault is known and
+  not mended; the next top run must give those vias the cut pitch again.
+- The routing ECO on `top-r18` ran 41 passes in about three hours; from the 20th pass on the count
+  stood between 157 and 231 and each pass took 3 to 5 minutes on 2 to 3 busy cores.
 - The top of `top-r16` was built on the released views of `tile-r7`; `views/monrovia_tile` now
   holds those of `tile-r9` (the same LEF, new Liberty), and the top's sign-off read `tile-r9`'s
   own views and GDS.
-- Not run on the link-register RTL at the top: the detailed route to its end, the ECO stages,
-  flat timing across both levels and power of the three workloads through the project's own
-  scripts; the README's figures for those are of `top-r11`. Scan shift ran on `top-r16`'s
-  `6_final` (83 of 83 pass).
-- The clock: flat insertion 595.3 ps misses its 595 ps by 0.3 ps, since the routing ECO clocks
-  tiles 0 and 1 about 19 ps later for setup on the stage-3 links (592.8 ps on `levels-r6`), and
-  skew 134.9 ps misses its 100 ps at SS (`levels-r7`; 140.1 ps on `levels-r6`). Each tile's own registers spread
-  over about 128 ps derated at SS, most of the skew. `TILE_CLOCK_BALANCE=1` balanced the tile's
+- On the link-register RTL the top's last stage `8_eco_route` of `top-r18` has been through
+  sign-off, flat timing (`levels-r8`), power (`power-r7`), scan shift (83 of 83) and
+  `make wells-top` (0 of 4,353 n-wells untied; `wells-top-bad` 1,496 with the tiles' taps
+  cleared).
+- The clock: with the link registers flat insertion is 611.3 ps against 595 ps and skew 151.7 ps
+  against 100 ps at SS (`levels-r8`; before them 595.3 ps and 134.9 ps, `levels-r7`). The latest
+  register of every tile is a return stage-1 link register, 120 to 125 ps after the tile's
+  earliest at SS, and tiles 6 and 7 sit about 35 ps after tiles 0 and 1 on the top's trunk. `TILE_CLOCK_BALANCE=1` balanced the tile's
   registers by clock gate to 21.5 ps at SS on the tree alone (`runs/tile-clock-trials.rst`), but
   has not been through a route, and the tile's ECO gives clock gates SLVT twins, which undoes
   part of it. At the top, sign-off's `clocks` failed on `top-r9` on the port reset synchronisers'
@@ -194,10 +204,10 @@ Each finding of the review (doc/design_review.rst) and what now covers it:
 - Static IR in the tile: 0.899% on VDD on `tile-r7`, at two abutting clock buffers midway
   between M5 supply pairs 10.8 um apart, where the M1 and M2 rails alone feed them; with the
   pairs 5.4 um apart it is 0.427% on `tile-r9` at the same buffers (`runs/tile-r9.rst`).
-- The power figures come from the top's layout with its router violations left
-  (`runs/power-r6.rst`).
+- The power figures come from the top's layout with its 157 router violations left
+  (`runs/power-r7.rst`).
 - The 10-bit age rests on a measured bound, not a proof: the hot-spot run's longest read latency
-  is 54 cycles against a window of 512, and every node asserts that the ages it compares differ
+  is 62 cycles with the link registers (54 before them; the sign-off bench on `top-r18`) against a window of 512, and every node asserts that the ages it compares differ
   by less than 256 (the specification, section Age).
 - One mutant survives with no test: the inverted clock of a reorder-buffer entry gate, which
   writes the entry at the falling edge with the same data and is invisible at the pins
@@ -232,7 +242,7 @@ The test command, which CI runs:
 
     make ci
 
-It passed (`ci: 9 passed, 0 failed`) on a fresh clone of commit `905044c` with this commit's change to `flow/top/pdn.tcl` applied and an empty HOME, beside the top's sign-off; in about 12 minutes on a fresh clone of `8867a8f` on an otherwise idle machine. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
+It passed (`ci: 9 passed, 0 failed`) on a fresh clone of commit `ec297c7` with an empty HOME, beside the top's routing ECO; in about 12 minutes on a fresh clone of `8867a8f` on an otherwise idle machine. It runs the sign-off command's lock, design, bench and mutation checks on both levels and its
 line and branch coverage of the RTL, the tile's flow through global placement with its
 constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on its
 synthesised netlist), and the four-state reset test with its bad input. Other targets:
