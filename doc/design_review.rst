@@ -67,7 +67,8 @@ testbench run (named by its plusarg), a model or a flow run.
      - serious
      - ``r1_`` and ``r2_`` move to the stage-1 edge. A strip of about 2 um along each east and west
        tile edge is kept free of cells, M3 and M5, giving about 980 tracks for at most 678 wires.
-     - top global route at first placement, with its congestion map
+     - top global route at first placement, with its congestion map (runs ``top-g3`` to
+       ``top-g8``)
    * - 8
      - Four stage-3 pairs (2,432 wires) cross the centre, and a 40 um north band gives about 2,245
        tracks at 70%. The outline width was added wrongly (8 x 88 + 9 x 12 is 812 um, not 808).
@@ -75,7 +76,9 @@ testbench run (named by its plusarg), a model or a flow run.
      - serious
      - North band 52 um, tile 92 um, outline 844 x 250 um. The M6 power shapes over the SRAMs are
        counted, and the repeaters are in the top's cell budget.
-     - top global route at first placement, placed cell count of the top
+     - top global route at first placement and the top's placed cell count (runs ``top-g3`` to
+       ``top-g8``). The tile grew to 103.9 x 100.4 um and the band to 64 um, so the outline is
+       939.17 x 270.44 um.
    * - 9
      - The skew budget ignored OCV. About 520 ps of unshared path at 5% late and 5% early adds
        52 ps to 70 ps of nominal spread, 122 ps against 100.
@@ -83,7 +86,9 @@ testbench run (named by its plusarg), a model or a flow run.
      - Insertion 200 + 280 ps nominal (504 ps derated) and a nominal spread of 20 ps between tile
        pins and 25 ps inside a tile, with 44 ps of derate and 11 ps to spare. SRAM clocks are
        outside the skew figure and inside the insertion limit.
-     - flat timing at SS (derated insertion and skew over every register of the eight tiles)
+     - flat timing at SS (derated insertion and skew over every register of the eight tiles),
+       run ``levels-r9``, which misses both limits: insertion 628.8 ps against 595 ps and skew
+       167.3 ps against 100 ps
    * - 10
      - About 7,000 scan flops and 18,000 other cells need at least 4,150 um\ :sup:`2`, which puts
        an 88 um tile at 54 to 57%.
@@ -91,13 +96,15 @@ testbench run (named by its plusarg), a model or a flow run.
      - The tile was planned at 92 x 92 um and is sized from its synthesised cell area at 52%. The
        specification's register count (7,886 flops) makes it about 99 x 96 um if the other cells
        reach 18,000.
-     - tile placement run, utilisation from the floorplan check
+     - tile placement run ``tile-p1``, utilisation from the floorplan check (53.7% on a die of
+       98.28 x 95.04 um)
    * - 11
      - A port input arrives 380 ps after the mean register clock. A wake flop clocked at the root,
        about 440 ps early, misses the next edge.
      - moderate
      - The wake flops that sample ``req_valid`` are clocked with the tile registers' latency.
-     - ``+test=wake`` for function, top timing at SS after clock tree synthesis for the path
+     - ``+test=wake`` for function, top timing at SS after clock tree synthesis (run ``top-r1``)
+       and the sign-off of ``top-r19`` for the path
    * - 12
      - The asynchronously asserted reset, used as a synchronous reset of core flops, can change
        the SRAM pins between edges and corrupt a word.
@@ -124,11 +131,6 @@ testbench run (named by its plusarg), a model or a flow run.
      - The core keeps a synchronised copy of ``hresetn`` and discards a value if ``hresetn`` was
        low from its capture until four cycles after it. The reset values follow.
      - ``+test=cfg_race``
-
-The flow runs in the table do not exist yet: the tile placement run, the top global route at first
-placement, the top's placed cell count, top timing after clock tree synthesis, and flat timing at
-SS. Until they are made, findings 7 to 11 are fixed in the plan and the specification but not shown
-on a layout.
 
 The review did not cover the static IR figures (the kit gives M8 and M9 no resistance), hold at
 FF away from the SRAM pins, AHB-Lite and scan-shift timing, BIST routing, or the age field's width

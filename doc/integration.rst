@@ -3,8 +3,7 @@ Monrovia-SPX integration
 
 Monrovia-SPX is a hard block of the compute core, built in ASAP7 with signals on M1 to M7 and its
 power mesh on M8 and M9. One block is placed in each compute core. This note gives what the block needs from the chip around it and what is
-handed over. The pins and registers are specified in the interface manual. Figures marked "planned"
-have not been measured on a routed block yet.
+handed over. The pins and registers are specified in the interface manual.
 
 Outline and pins
 ----------------
@@ -41,12 +40,11 @@ Clocks
      - requirement
    * - ``clk``
      - 0.943 ns (1.06 GHz)
-     - The core clock of the requesters. Its tree inside the block is at most 595 ps from the
-       pin to any register or SRAM clock pin at SS with 5% late derate (planned 480 ps nominal).
-       The requester port budgets count from the mean arrival at the block's registers, so the
-       chip's tree must bring the requesters' registers to that same arrival.
+     - The core clock of the requesters. The requester port budgets count from the mean arrival
+       at the block's registers, so the chip's tree must bring the requesters' registers to that
+       same arrival (table below).
    * - ``hclk``
-     - 2.0 ns (500 MHz)
+     - 2.0 ns (500 MHz), up to 4.0 ns
      - The AHB-Lite fabric clock, asynchronous to ``clk``. The AHB-Lite pins have 900 ps outside
        the block in each direction.
    * - both, in scan shift
@@ -55,7 +53,38 @@ Clocks
        block.
 
 The setup uncertainty is 30 ps on ``clk`` and 40 ps on ``hclk``, and the hold uncertainty 8 ps.
-Clock insertion, skew and the mean register arrival are not measured yet.
+``hclk`` may stop between AHB-Lite transfers, and a register action on its way completes once
+``hclk`` runs again. The requester ports need it only for the configuration fetch after ``rst_n``,
+and after an ``hresetn`` that meets a configuration value while the core takes it. A BIST start on
+its way when ``rst_n`` falls is dropped only if ``hclk`` runs during the core reset.
+
+The ``clk`` tree of the handed-over layout (run ``top-r19``, flat timing run ``levels-r9``) measures as
+follows. Insertion and skew are taken with 5% late and early derate over every register of the
+eight tiles, and the mean arrival is taken midway between early and late over the top's own
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - insertion, pin to the latest tile register
+     - 628.8 ps
+     - 447.5 ps
+     - 595 ps at SS
+   * - skew across the tiles' registers
+     - 167.3 ps
+     - 132.2 ps
+     - 100 ps
+   * - mean register arrival
+     - 539.8 ps
+     - 370.6 ps
+     - none
+
+Both limits are missed on this layout, and the chip's skew budget must allow for the measured
+skew until they are met.
 
 Resets and their order
 ----------------------
@@ -95,7 +124,9 @@ bypasses the ``rst_n`` synchroniser, and ``scan_en`` is 1 during shift and opens
 
 Every chain stays in one clock domain, and no chain ends on a synchroniser's first stage. The
 sixteen SRAMs are black boxes to scan and are tested by the block's own memory BIST, started over
-AHB-Lite. Chain lengths come from scan insertion and are not measured yet.
+AHB-Lite. On the handed-over layout (run ``top-r19``) each tile chain holds 2,276 or 2,277 flops,
+chains 32 and 33 hold 927 flops each and chain 34 holds 91 flops. A shift through every chain of
+the layout's netlists passed there (83 of 83 checks).
 
 Power
 -----
@@ -107,20 +138,24 @@ each rail at 1.25 times full-load power, which is 2.4% at full load, 1.8% from t
 tile pins and the top's cells and 0.6% inside a tile. The supply is 0.7 V at the typical corner,
 0.63 V at SS and 0.77 V at FF.
 
-.. list-table:: Power reports (none measured yet)
+.. list-table:: Power at TT with extracted parasitics (run ``power-r8`` on ``top-r19``)
    :header-rows: 1
 
    * - workload
      - traffic
+     - standard-cell power
      - limit
    * - full load
      - every port one access a cycle, half reads, transposed-tile addresses, each SRAM at 3 mW
+     - 177.1 mW, with 48 mW of SRAM
      - reference
    * - partial
      - two ports at full rate
+     - 58.6 mW (33.1%), with 12 mW of SRAM
      - standard-cell power at most 40% of full load
    * - idle
      - both clocks running, no requests, tiles asleep
+     - 7.3 mW (4.1%), no SRAM enabled
      - standard-cell power at most 15% of full load, no SRAM enabled
 
 Timing views

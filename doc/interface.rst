@@ -24,7 +24,8 @@ Clocks and resets
        It must stay low for at least 4 cycles of ``clk``.
    * - ``hclk``
      - in
-     - AHB-Lite clock, 2.0 ns, asynchronous to ``clk``.
+     - AHB-Lite clock, 2.0 ns or any period up to 4.0 ns, asynchronous to ``clk``. A longer
+       period lets a BIST start that is on its way when ``rst_n`` falls run after the core reset.
    * - ``hresetn``
      - in
      - AHB reset, active low. Synchronous reset of the ``hclk`` domain, sampled at the rising edge of
@@ -258,9 +259,10 @@ Registers
      - 1 while the tiles' clocks run, about two ``hclk`` cycles late.
 
 The core-domain fields (``BIST_*``, ``CORE_RESET``, ``AWAKE``) pass through synchronisers and lag
-the core by two to three ``hclk`` cycles. While ``rst_n`` is low the slave keeps answering:
+the core by two to three ``hclk`` cycles. While the core is in reset the slave keeps answering:
 ``CORE_RESET`` reads 1, ``BIST_BUSY`` and ``BIST_DONE`` read 0, ``SNAP_VALID`` keeps its value,
-and ``CTRL`` keeps its value and is applied after the core reset ends.
+and ``CTRL`` keeps its value and is applied after the core reset ends. A ``SNAPSHOT`` write while
+the core is in reset is taken after the reset ends, from the cleared counters.
 
 Counters are 32 bits, wrap, count in the ``clk`` domain and are cleared by ``rst_n`` only:
 
@@ -288,7 +290,9 @@ Configuration
 A write of ``CTRL`` sets ``CFG_BUSY`` and sends the new value to the core. The core stops every port
 from the cycle after it sees the new value, waits until no request is in flight, applies the value
 and reports it done; ``CFG_BUSY`` then falls. Writes of ``CTRL`` while ``CFG_BUSY`` is 1 are kept, and
-the core applies the last value written. Reading ``CTRL`` gives the last value written. After
+the core applies the last value written. A value already on its way to the core is applied
+first, and the ports may accept requests under it before the last value is applied. Reading
+``CTRL`` gives the last value written, and its bits outside ``HASH`` and ``PORT_EN`` read 0. After
 ``rst_n`` the core asks for the configuration and holds every port stopped until it has applied it.
 After ``hresetn`` the reset values are sent and applied in the same way. If ``hresetn`` is asserted
 while the core is taking a value, the core discards it, keeps the ports stopped and takes the reset
@@ -303,14 +307,18 @@ at once at the ``clk`` rate: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; 
 zeros and all ones. It takes 2,560 access cycles plus a few. A bank fails if any read differs from
 the expected word. At the end ``BIST_RESULT`` holds the failing banks, ``BIST_DONE`` rises and
 ``BIST_BUSY`` falls, and every word reads 0. ``rst_n`` during BIST ends it with ``BIST_DONE`` at 0 and
-the contents undefined.
+the contents undefined. A write of ``BIST_CTRL`` while ``CORE_RESET`` reads 1 is ignored, and a
+start that the core has not begun when ``rst_n`` falls is dropped, provided ``hclk`` runs during the
+core reset. With ``hclk`` stopped the core runs that start after the reset.
 
 Sleep and wake
 --------------
 
 After 16 consecutive cycles in which no enabled port has ``req_valid`` high, nothing is in flight,
 BIST is not running and the core is not in reset, ``req_ready`` falls at every port and the tiles'
-clocks stop two cycles later. A sleeping block keeps
-``req_ready`` low. ``req_valid`` high at an enabled port wakes it, and ``req_ready`` rises within 4
-cycles of the first edge at which ``req_valid`` is seen. A block that is waking or asleep holds
-the request; nothing is lost, since no request is accepted while ``req_ready`` is low.
+clocks stop. Counted from the last edge at which ``req_valid`` was seen high at an enabled port,
+``req_ready`` is low after the 19th edge, and the tiles receive no clock edge after the 20th. A
+sleeping block keeps ``req_ready`` low. ``req_valid`` high at an enabled port wakes it, and
+``req_ready`` rises within 4 cycles of the first edge at which ``req_valid`` is seen. A block that
+is waking or asleep holds the request. Nothing is lost, since no request is accepted while
+``req_ready`` is low.

@@ -246,9 +246,9 @@ Reorder buffer
 --------------
 
 ``ROB_DEPTH`` entries of 128 bits, 14 by default and 16 at most (the tag has four bits). Reads take
-entries in acceptance order; the return network writes an entry by its tag; the oldest entry moves
-to the ``rsp_`` register as soon as it is written, one a cycle, and is then free. Each entry has its
-own clock gate, opened only for its write.
+entries in circular order, entry 0 first after the core reset. The return network writes an entry
+by its tag, and the oldest entry moves to the ``rsp_`` register as soon as it is written, one a
+cycle, and is then free. Each entry has its own clock gate, opened only for its write.
 
 Bank controller
 ---------------
@@ -313,10 +313,14 @@ The top instantiates ``monrovia_tile`` eight times with no parameter override. T
      - the port may accept (enabled, awake, no change or BIST pending, not in reset)
    * - ``tile_busy``
      - out
-     - registered: any flit, queued flit, bank access, unreturned read or response in the tile
+     - registered from the tile's state before each edge: high in the cycle after an edge at which
+       any flit, queued flit, bank access, unreturned read or response was in the tile, or at which
+       the port accepted a request or a flit arrived on the ``s1``, ``s2``, ``r2`` or ``r3`` link.
+       A flit from the ``s3`` or ``r1`` link raises it one edge later, from its link register.
+       It falls one cycle after the tile has emptied.
    * - ``evt_read``, ``evt_write``
      - out
-     - registered pulse one cycle after a read or write is accepted
+     - high for the one cycle after the edge that accepts a read or write
    * - ``evt_conflict[2:0]``
      - out
      - registered: request stage s+1 parked at least one flit in the previous cycle
