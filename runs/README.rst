@@ -505,12 +505,12 @@ Figures come from the logs named in each record.
      - 103.896 x 100.440 um, 40,173 cells
    * - ``top-r19``
      - top
-     - the BIST status RTL and the supply stacks with on-track M3 and M6 pads, from a clean checkout with the flow's defaults, on the released views of ``tile-r9``: first pass of detailed route, finish, ECO by threshold voltage; the routing ECO with 7 passes had not ended when this table was written
-     - +4.12 at ``7_eco``, extracted (-91.36 at finish; -0.86 at global route)
-     - 0.00 at ``7_eco``
-     - -0.14 at ``7_eco``
+     - the BIST status RTL and the supply stacks with on-track M3 and M6 pads, from a clean checkout with the flow's defaults, on the released views of ``tile-r9``: first pass of detailed route, finish, ECO by threshold voltage, routing ECO with 7 passes (``8_eco_route``); sign-off FAIL
+     - -13.3 at sign-off (-9.18 after the routing ECO, extracted; +4.12 at ``7_eco``; -0.86 at global route)
+     - -118.0 after the routing ECO
+     - -5.1 at FF at sign-off (-8.77 after the routing ECO)
      - 1,469 after repair
-     - 29,245 after the first pass; 35,828 after the routing ECO's first pass
+     - 29,245 after the first pass, 615 after the routing ECO; ``drc`` 40 markers, no V4
      - 939.17 x 270.44 um, 25,672 placed cells
    * - ``levels-r8``
      - both
@@ -530,6 +530,24 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - full load 177.0 mW of standard cells; idle 4.1%, partial 33.1%
+   * - ``levels-r9``
+     - both
+     - flat timing and SLVT share on the top's ``8_eco_route`` of ``top-r19`` and the tile's ``7_eco`` of ``tile-r10``
+     - -102.1 at SS
+     - -31,273
+     - +3.1 at SS, -13.0 at FF
+     - n/a
+     - n/a
+     - insertion 628.8 ps, skew 167.3 ps; SLVT 9.79%
+   * - ``power-r8``
+     - both
+     - power of the three workloads on ``top-r19`` and ``tile-r10``, extracted, at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full load 177.1 mW of standard cells; idle 4.1%, partial 33.1%
 
 Records
 -------
@@ -611,6 +629,9 @@ Records
 - ``levels-r8.rst``: run ``levels-r8`` (flat timing on ``top-r18``).
 - ``power-r7.rst``: run ``power-r7`` (power on ``top-r18``).
 - ``top-r19.rst``: run ``top-r19``, the top from a clean checkout with the flow's defaults, the
-  BIST status RTL and the supply stacks' V4 cut pitch, to its routing ECO.
+  BIST status RTL and the supply stacks' V4 cut pitch, through its routing ECO and sign-off
+  (``top-r19-signoff.txt``, ``top-r19.png``).
 - ``tile-r10.rst``: run ``tile-r10``, the tile rebuilt from a clean checkout, its sign-off run
   (``tile-r10-signoff.txt``) and its release check.
+- ``levels-r9.rst``: run ``levels-r9`` (flat timing on ``top-r19``).
+- ``power-r8.rst``: run ``power-r8`` (power on ``top-r19``).

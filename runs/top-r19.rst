@@ -64,15 +64,91 @@ Figures from the logs in ``build/monrovia``::
      - 35,418
      - 35,828
 
-The run was slow on this machine: from floorplan to ``7_eco`` it took about three hours beside
-the tile, the detailed route's first pass 75 minutes and the routing ECO's first pass 52 minutes
-at 14 threads (19 and 20 minutes on ``top-r18``). The routing ECO's second pass had reached half
-its work after about 50 minutes when this record was written, so ``8_eco_route`` does not exist
-yet, and the top's sign-off, flat timing, power, scan shift and well checks have not run on this
-layout. The four-state test runs on the RTL and gives ``8 passed, 0 failed`` on that of this run.
+This machine is slow: from floorplan to ``7_eco`` the top took about three hours beside the tile,
+and the detailed route's first pass 75 minutes at 14 threads (19 minutes on ``top-r18``). The
+first start of the routing ECO ended with the session in its second pass. It was started again
+with the same command on the same ``7_eco``, and its first pass gave the same count.
 
-Sign-off's ``drc`` alone was started on ``7_eco`` (``signoff run signoff/monrovia.toml --only drc
--D top_final=7_eco -j 4``) and stopped after 15 of its windows, before a verdict, to land. Those
-windows held 62 ``V4.S.1-2-3`` markers, at a stage where the first pass's router violations have
-not been routed again (``top-r18`` counted 42,513 over the whole die after its routing ECO), so
-the cut pitch of the supply stacks is not confirmed by the deck yet.
+The routing ECO (``8_eco_route``) ran its 7 passes in 2 hours 34 minutes at 14 threads, the
+first two taking 57 and 59 minutes, the last five 2.5 to 15 minutes each::
+
+    [INFO DRT-0199]   Number of violations = 35828.                       (pass 1 of 7)
+    [INFO DRT-0199]   Number of violations = 2643.
+    [INFO DRT-0199]   Number of violations = 1776.
+    [INFO DRT-0199]   Number of violations = 846.
+    [INFO DRT-0199]   Number of violations = 721.
+    [INFO DRT-0199]   Number of violations = 644.
+    [INFO DRT-0199]   Number of violations = 615.                         (pass 7, the last)
+    worst slack max -9.18, tns max -118.01                               (extracted, SS)
+    worst slack min -8.77, tns min -143.30                               (extracted, FF)
+    eco-route: extracted: slow, 1872 top registers on clk, 489.5 to 576.2 ps, mean 539.8 ps
+    eco-route: extracted: fast, 1872 top registers on clk, 324.0 to 395.0 ps, mean 370.6 ps
+
+The first passes follow those of ``top-r18`` closely (35,418, 2,512, 1,703, 825, 727, 680, 659 there),
+so the bound of 7 passes leaves about four times the 157 violations that ``top-r18`` kept after
+41. The flow's own timing after extraction misses setup by 9.2 ps on the stage-3 inputs of tile 6
+(``s3_in_flit``) and hold by 8.8 ps at FF on the port inputs of tile 2 (``req_addr``,
+``req_wdata``), where ``top-r18`` passed hold.
+
+Sign-off (``signoff run signoff/monrovia.toml -j 12 --record --out build/signoff/monrovia-r19``,
+the toml's defaults ``top=build/monrovia`` and ``top_final=8_eco_route``) ran beside the
+project's own scripts and took 2 hours 32 minutes. Its console is in ``top-r19-signoff.txt``::
+
+    SIGNOFF FAIL monrovia (not signed off): 23 passed; failed: routing, drc, slack, clocks; open: lvs, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``drc`` no longer reports ``V4.S.1-2-3`` in the 527 windows that the deck ran (42,513 over the
+  die on ``top-r18``), so the cut pitch of the supply stacks holds. It fails on 40 markers among
+  the router's remaining violations: 32 M6 bends from the east edge of tile 3 on, and 2 M5, 2 M7,
+  3 V5 and 1 V6 spacing violations at the east edge of tile 5 (693.28,195.63 um).
+- ``slack``: setup -13.3 ps at SS on 29 stage-3 link paths from tile 2 into tile 6, in func and
+  bist; hold -5.1 ps at FF on 16 paths from the ``req_addr`` inputs into tile 2, in every mode.
+  ``top-r18`` missed setup by 12.5 ps on ``req_addr`` paths into tile 1 and passed hold.
+- ``electrical``: 123 pins over the slew limit at SS, 6 at TT and 1 at FF, at link repeater
+  inputs (``link_4518/A`` 0.414 ns at SS).
+- ``lvs``: 12 shorts among the router's remaining violations, and the wells item's ``tool:`` row.
+- ``routing``: 18 rule items with 657 markers in all (203 M6 and 161 M4 shorts against the tiles'
+  obstruction and the supplies, the most) and 61 shorts, at the tiles' east and west edges.
+- ``clocks`` fails only on the two pending rows of ``top-r18``'s port skew, which nothing fails
+  under now and which are removed. Port skew passes (50.0 ps at FF at port 4's synchroniser on ``top-r18``),
+  and so does ``ir``: 1.55% on VDD and 1.38% on VSS (1.571% and 1.419% on ``top-r18``).
+
+The project's own scripts on this layout::
+
+    make fourstate                           8 passed, 0 failed (RTL)
+    make scan-shift-top                      83 passed, 0 failed (chains 32 and 33: 927 flops, 34: 91)
+    make wells-top wells-top-bad             wells: 4353 n-wells, 0 reach no tap; 1496 with the tiles' taps cleared
+    make top-picture-route                   runs/top-r19.png
+    flat timing and power                    runs levels-r9 and power-r8
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - ``top-r18``
+     - ``top-r19``
+   * - router violations left by the routing ECO
+     - 157 (41 passes)
+     - 615 (7 passes)
+   * - setup at SS / hold at FF (ps)
+     - -12.5 / passes
+     - -13.3 / -5.1
+   * - slew pins over the limit at SS
+     - 107
+     - 123
+   * - ``lvs`` shorts
+     - 1
+     - 12
+   * - ``drc`` V4 spacing / other markers
+     - 42,513 / 6
+     - 0 / 40
+   * - port skew at FF (ps, limit 47.15)
+     - 50.0
+     - passes
+   * - static IR, VDD / VSS
+     - 1.571% / 1.419%
+     - 1.55% / 1.38%
+
+The 7-pass bound of the routing ECO costs the layout against ``top-r18``: more router
+violations, shorts and ``drc`` markers remain at the tiles' edges. The hold miss at the port
+inputs of tile 2 was already in the flow's own timing after the ECO (-8.8 ps at FF). Not done:
+no ECO for the slew, setup or hold misses, and no further routing passes.

@@ -7,31 +7,29 @@ a tile (`monrovia_tile`: front end, reorder buffer, one node output of each stag
 and two bank controllers) placed eight times, and a top (`monrovia`) with the SRAMs, the AHB-Lite
 slave, counters, clock gates and memory BIST.
 
-![the top after its routing ECO, before the BIST status change: eight tiles in a row, the SRAM pairs and bank buses, the links in the channels and the north band; run top-r18](runs/top-r18.png)
+![the top after its routing ECO: eight tiles in a row, the SRAM pairs and bank buses, the links in the channels and the north band; run top-r19](runs/top-r19.png)
 
-The block is **not signed off**.
+The block is **not signed off**. Both levels were built from a clean checkout with the flow's
+defaults, as `make signoff` builds them (runs `tile-r10` and `top-r19`).
 
-- The tile (103.896 x 100.440 um, 27,570 cells synthesised, 40,173 routed) was rebuilt from a
-  clean checkout on this machine (run `tile-r10`) and gives **SIGNOFF PASS** with all 26 items:
-  setup +4.8 ps at an output (+11.4 ps inside) and hold +8.1 ps at SS, hold +1.9 ps at FF, worst
-  slew 0.244 ns, static IR 0.432% on VDD and 0.267% on VSS (`runs/tile-r10.rst`). Its LEF is byte for byte the released
-  one in `views/monrovia_tile`, but its Liberty views are not those of `tile-r9`, which were
-  released, so `make tile-release-check` fails.
-- The top's latest sign-off is that of run `top-r18`, built on the RTL and power grid before
-  commits `f8a4701` (the BIST status kept across `hresetn`) and `d0141d8` (the supply stacks'
-  M4-M5 vias with their cut pitch again, and the flow's defaults set to the handed-over
-  settings): SIGNOFF FAIL with 23 items passed. Setup misses by 12.5 ps at SS on 16 paths from
-  the `req_addr` inputs into tile 1, hold passes in every mode, IR is 1.571% on VDD and 1.419% on
-  VSS, 107 pins miss the slew limit at SS at link repeater inputs, 180 routing violations and 1
-  short in `lvs` sit at the tiles' edges, port skew at one port's reset synchroniser is 50.0 ps
-  against 47.15 ps at FF, and `drc` fails on 42,513 V4 spacing violations of the supply stacks'
-  vias (`runs/top-r18.rst`). Flat timing on it (`levels-r8`) reads -99.8 ps of setup at SS,
-  hold -2.3 ps at FF, insertion 611.3 ps and skew 151.7 ps; power (`power-r7`) passes its
-  ratios.
-- Run `top-r19`, the top of commit `d0141d8` with the flow's defaults on the released tile
-  views, was in its routing ECO at this commit: global route left 1,469 overflow after repair
-  with setup -0.86 ps and hold +1.85 ps estimated, and the detailed route's first pass 29,245
-  violations. It has not been through sign-off.
+- The tile (103.896 x 100.440 um, 27,570 cells synthesised, 40,173 routed) gives **SIGNOFF
+  PASS** with all 26 items (`tile-r10`): setup +4.8 ps at an output (+11.4 ps inside) and hold
+  +8.1 ps at SS, hold +1.9 ps at FF, worst slew 0.244 ns, static IR 0.432% on VDD and 0.267% on
+  VSS. Its LEF is byte for byte the released one in `views/monrovia_tile`, but its Liberty views
+  are not those of `tile-r9`, which were released and which the top is built on, so
+  `make tile-release-check` fails.
+- The top (`top-r19`, with the BIST status RTL of commit `f8a4701` and the supply stacks of commit
+  `d0141d8`) gives SIGNOFF FAIL with 23 items passed. Setup misses by 13.3 ps at SS on 29 stage-3
+  link paths from tile 2 into tile 6, and hold by 5.1 ps at FF on 16 paths from the `req_addr`
+  inputs into tile 2. Static IR is 1.55% on VDD and 1.38% on VSS. 123 pins miss the slew limit at
+  SS at link repeater inputs. The routing ECO's 7 passes leave 615 router violations at the tiles'
+  edges, which sign-off's `routing` counts as 657 markers and 61 shorts, and 12 shorts in `lvs`.
+  `drc` no longer finds the V4 spacing violations of the supply stacks' vias, and fails on 40
+  markers of M5, M6, M7, V5 and V6 rules at the east edges of tiles 3 and 5. Port skew and the
+  other clock items now pass (`runs/top-r19.rst`).
+- Flat timing across both levels (`levels-r9`) reads -102.1 ps of setup at SS, hold -13.0 ps at
+  FF, insertion 628.8 ps and skew 167.3 ps. Power of the three workloads (`power-r8`) passes
+  its ratios, scan shift passes every chain and `make wells-top` finds every n-well tied.
 
 Every miss stands in `signoff/pending` with its figure, the sign-off command's under the key of
 its item and those of the project's own scripts under keys without a colon. The figures below
@@ -54,20 +52,20 @@ failing test:
 | throughput, full load | at least 134 GB/s | 135.74 GB/s | bench `+test=workload` |
 | conflict-free read latency | at most 14 cycles | 13 | bench `+test=latency` |
 | core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +4.8 ps at sign-off, at an output | `tile-r10` |
-| | | top -12.5 ps at sign-off; flat -99.8 ps on the stage-3 link registers | `top-r18`, `levels-r8` |
+| | | top -13.3 ps at sign-off; flat -102.1 ps, both on the stage-3 links | `top-r19`, `levels-r9` |
 | placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top -19.1 ps (`top-r19`) | `tile-p2`, `top-r19` |
 | tile size | about 25,000 cells | 27,570 synthesised; 40,173 routed, 8,455 of them hold buffers | `tile-r10` |
 | top size of its own | about 15,000 cells | 11,462 synthesised, the 24 macros among them; 25,672 placed, 11,848 of them repeaters | `top-r19` |
 | tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r10` |
-| SLVT share, both levels | at most 25% | 9.87% of 348,841 cells (`top-r18` and `tile-r9`) | `levels-r8` |
+| SLVT share, both levels | at most 25% | 9.79% of 348,236 cells (`top-r19` and `tile-r10`) | `levels-r9` |
 | top global route | no overflow | 1,469 after repair | `top-r19` |
-| hold at SS and FF, every mode | slack at least 0 | tile +1.9 ps at FF at sign-off; top passes in every mode at sign-off; flat +4.8 ps at SS and -2.3 ps at FF | `tile-r10`, `top-r18`, `levels-r8` |
-| clock insertion from the `clk` pin | at most 595 ps, late-derated | 611.3 ps, flat at SS | `levels-r8` |
-| skew across all tiles | at most 100 ps | 151.7 ps at SS, 113.2 ps at FF; 52.0 ps nominal inside a tile (`tile-r3`) | `levels-r8` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.432% on VDD and 0.267% on VSS; top 1.571% on VDD and 1.419% on VSS at sign-off | `tile-r10`, `top-r18` |
-| idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.1% of 177.0 mW (`top-r18` and `tile-r9`) | `power-r7` |
-| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top 157 router violations (180 in sign-off's `routing`), 1 short in `lvs`, `drc` fails on 42,513 V4 spacing violations and 6 M6 bends | `tile-r10`, `top-r18` |
-| scan shift, every chain | all chains shift | tile 4 chains: 13 of 13 pass (`make scan-shift-tile`, `tile-r10`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass (`make scan-shift-top`) | `tile-r10`, `top-r18` |
+| hold at SS and FF, every mode | slack at least 0 | tile +1.9 ps at FF at sign-off; top -5.1 ps at FF at sign-off on 16 `req_addr` input paths into tile 2; flat +3.1 ps at SS and -13.0 ps at FF | `tile-r10`, `top-r19`, `levels-r9` |
+| clock insertion from the `clk` pin | at most 595 ps, late-derated | 628.8 ps, flat at SS | `levels-r9` |
+| skew across all tiles | at most 100 ps | 167.3 ps at SS, 132.2 ps at FF; 52.0 ps nominal inside a tile (`tile-r3`) | `levels-r9` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.432% on VDD and 0.267% on VSS; top 1.55% on VDD and 1.38% on VSS at sign-off | `tile-r10`, `top-r19` |
+| idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.1% of 177.1 mW (`top-r19` and `tile-r10`) | `power-r8` |
+| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top 615 router violations (657 markers and 61 shorts in sign-off's `routing`), 12 shorts in `lvs`, `drc` fails on 40 markers (32 M6 bends, 8 spacing) and finds no V4 spacing violation | `tile-r10`, `top-r19` |
+| scan shift, every chain | all chains shift | tile 4 chains: 13 of 13 pass (`make scan-shift-tile`, `tile-r10`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass (`make scan-shift-top`) | `tile-r10`, `top-r19` |
 
 ## Design review findings
 
@@ -83,7 +81,7 @@ Each finding of the design review and what now covers it:
 | 6 | `rst_n` between edges accepts a request | `+test=core_reset` | pass |
 | 7 | channel escape at 156% | top global route | channels 613 overflow after repair (`top-r5`; 1,379 on `top-g8`) |
 | 8 | north band too small, repeaters unbudgeted | top global route, placed cell count | band clear in `top-g8` at 64 um |
-| 9 | skew budget without OCV | flat timing at SS | 151.7 ps against 100 on the routed levels (`levels-r8`) |
+| 9 | skew budget without OCV | flat timing at SS | 167.3 ps against 100 on the routed levels (`levels-r9`) |
 | 10 | tile utilisation | tile placement | 54% placed, 66% routed |
 | 11 | wake flops clocked at the root | `+test=wake`, top timing after the tree | wake paths pass after the tree (`top-r1`) |
 | 12 | asynchronous reset into core flops | `+test=core_reset`, sign-off crossings | pass |
@@ -92,16 +90,17 @@ Each finding of the design review and what now covers it:
 
 ## Open items and known weaknesses
 
-- The top's open items on `top-r18` stand in `signoff/pending` one row per failing item. The
-  router's 157 remaining violations there, the `lvs` short and the `drc` bends all sit within
-  3 um of a tile's east or west edge or over the tiles, where the top's wires reach the tile's
-  edge pins. The slew misses sit at link repeater inputs, the setup miss on 16 paths from the
-  `req_addr` inputs into tile 1, and the port skew miss at port 4's reset synchroniser.
+- The top's open items on `top-r19` stand in `signoff/pending` one row per failing item. The
+  router's 615 remaining violations there, the `lvs` shorts and the `drc` markers all sit at a
+  tile's east or west edge or over the tiles, where the top's wires reach the tile's edge pins.
+  The slew misses sit at link repeater inputs, the setup miss on 29 stage-3 link paths from tile
+  2 into tile 6, and the hold miss on 16 paths from the `req_addr` inputs into tile 2.
+  `top-r18`, whose routing ECO ran 41 passes, kept 157 router violations and passed hold.
 - The `lvs` item counts as taps only the tap cells that the top places itself
   (`TAPCELL_ASAP7_75t_R`), so it reports every row inside the eight tiles, which the tiles'
-  own `TAPCELL_ASAP7_75t_L` tie, as untied (1,472 n-wells on `top-r18`). This stands in
+  own `TAPCELL_ASAP7_75t_L` tie, as untied (1,472 n-wells on `top-r19`). This stands in
   `signoff/pending` as a `tool:` row. `make wells-top` stands in for it: every n-well of the
-  merged GDS must touch a tap cell's n-well (0 of 4,353 untied on `top-r18`), and
+  merged GDS must touch a tap cell's n-well (0 of 4,353 untied on `top-r19`), and
   `make wells-top-bad` shows it failing once the tiles' taps are cleared (1,496 untied).
 - The top's detailed route ends after its first pass and the routing ECO (`make top-eco-route`,
   `8_eco_route`, the top's last stage) routes again every net that it left a violation on, over 7
@@ -121,9 +120,9 @@ Each finding of the design review and what now covers it:
   tile's flow and does not run in `make signoff`. It was last run as `tile-r8` at commit
   `8867a8f`, on the layout of `tile-r7`, where its detailed route stopped on a pin without access
   (`runs/tile-r8.rst`).
-- The clock: the latest register of every tile is a return stage-1 link register, 120 to 125 ps
-  after the tile's earliest at SS (`levels-r8`), and the tiles at the east end sit after those at
-  the west end on the top's trunk. `TILE_CLOCK_BALANCE=1` balanced the tile's registers by clock
+- The clock: the latest register of every tile is a return stage-1 link register, about 125 ps
+  after the tile's earliest at SS (`levels-r9`), and tiles 2 and 3 sit about 50 ps after tiles 6
+  and 7 on the top's trunk. `TILE_CLOCK_BALANCE=1` balanced the tile's registers by clock
   gate to 21.5 ps at SS on the tree alone (`runs/tile-clock-trials.rst`), but has not been
   through a route, and the tile's ECO gives 13 clock gates SLVT twins, which brings their
   registers 11 ps earlier.
@@ -151,7 +150,14 @@ Each finding of the design review and what now covers it:
 - Flat timing in the shift mode cannot run: with `scan_en` held at 1, OpenSTA passes no rising
   edge through the clock gates, so almost no register is clocked. The flat script stops there
   with an error; the sign-off command times shift on its own.
-- `rst_n` must stay low for at least 4 cycles (the interface manual).
+- `rst_n` must stay low for at least 4 cycles, and `hclk` may be no slower than 4.0 ns (the
+  interface manual). A BIST start still on its way to the core when `rst_n` falls is dropped only
+  if the AHB-Lite slave sees the core reset and drops its request before the core reset ends,
+  three `hclk` cycles against 13 `clk` cycles at the shortest `rst_n`. The core's own guard
+  (`armed_q` in `spx_mbist`) does not hold the request back, since its synchroniser leaves reset at
+  0. A simulation sweep outside the bench (32 phases and 7 delays per period) dropped every such
+  start up to a 4.4 ns `hclk` and ran a March after the reset in some cases from 4.6 ns on, and
+  always with `hclk` stopped. No bench run covers a slow or stopped `hclk`.
 - The kit's behavioural model of `fakeram_256x128` ORs writes into the word; the sign-off command
   corrects it, and the project's own tests use their own model.
 
@@ -189,11 +195,9 @@ its synthesised netlist), and the four-state reset test with its bad input.
 its routing ECO `8_eco_route`, its sign-off, and the project's own checks (four-state test, scan
 shift, n-well ties, flat timing, SLVT share and power). The flow's defaults are the settings of
 run `top-r19`: the top's detailed route ends after its first pass and the routing ECO runs 7
-passes, both on 14 threads. The top's sign-off figures given here are still those of `top-r18`
-(41 passes in its routing ECO, and the M4 and M5 pads of the supply stacks on the tracks), which
-the flow no longer builds, since `top-r19` has not reached sign-off. On this machine (15 cores) the tile took about
-three hours beside the top (`tile-r10`), and the top about three hours to `7_eco` and 52 minutes
-for the routing ECO's first pass (`top-r19`); the top's sign-off took 85 minutes on `top-r18`.
+passes, both on 14 threads. On this machine (15 cores) the tile took about three hours beside the
+top (`tile-r10`), the top about three hours to `7_eco` and 2 hours 49 minutes for its routing
+ECO, and the top's sign-off 2 hours 32 minutes (`top-r19`).
 
 Other targets: `make model` (Murphi, outside CI), `make tile-place`, `make tile-abstract` (views
 of the placed tile), `make tile-finish tile-views` (the routed tile and its views), `make tile-eco`
