@@ -54,9 +54,11 @@ Clocks
 
 The setup uncertainty is 30 ps on ``clk`` and 40 ps on ``hclk``, and the hold uncertainty 8 ps.
 ``hclk`` may stop between AHB-Lite transfers, and a register action on its way completes once
-``hclk`` runs again. The requester ports need it only for the configuration fetch after ``rst_n``,
-and after an ``hresetn`` that meets a configuration value while the core takes it. A BIST start on
-its way when ``rst_n`` falls is dropped only if ``hclk`` runs during the core reset.
+``hclk`` runs again. It must not stop from a write of ``BIST_CTRL`` until ``STATUS`` reads
+``BIST_BUSY`` 0, because the AHB-Lite slave withdraws a BIST request on a core reset only while
+``hclk`` runs, and a request left standing starts a March after the reset. The requester ports need
+``hclk`` only for the configuration fetch after ``rst_n``, and after an ``hresetn`` that meets a
+configuration value while the core takes it.
 
 The ``clk`` tree of the handed-over layout (run ``top-r19``, flat timing run ``levels-r9``) measures as
 follows. Insertion and skew are taken with 5% late and early derate over every register of the

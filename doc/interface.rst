@@ -24,8 +24,10 @@ Clocks and resets
        It must stay low for at least 4 cycles of ``clk``.
    * - ``hclk``
      - in
-     - AHB-Lite clock, 2.0 ns or any period up to 4.0 ns, asynchronous to ``clk``. A longer
-       period lets a BIST start that is on its way when ``rst_n`` falls run after the core reset.
+     - AHB-Lite clock, 2.0 ns or any period up to 4.0 ns, asynchronous to ``clk``. It must run
+       from a write of ``BIST_CTRL`` until ``STATUS`` reads ``BIST_BUSY`` 0. A longer period, or
+       ``hclk`` stopped in that time, can let a BIST request made before a core reset start a
+       March after it, which clears every word.
    * - ``hresetn``
      - in
      - AHB reset, active low. Synchronous reset of the ``hclk`` domain, sampled at the rising edge of
@@ -308,8 +310,7 @@ zeros and all ones. It takes 2,560 access cycles plus a few. A bank fails if any
 the expected word. At the end ``BIST_RESULT`` holds the failing banks, ``BIST_DONE`` rises and
 ``BIST_BUSY`` falls, and every word reads 0. ``rst_n`` during BIST ends it with ``BIST_DONE`` at 0 and
 the contents undefined. A write of ``BIST_CTRL`` while ``CORE_RESET`` reads 1 is ignored, and a
-start that the core has not begun when ``rst_n`` falls is dropped, provided ``hclk`` runs during the
-core reset. With ``hclk`` stopped the core runs that start after the reset.
+start that the core has not begun when ``rst_n`` falls is dropped.
 
 Sleep and wake
 --------------
@@ -317,8 +318,10 @@ Sleep and wake
 After 16 consecutive cycles in which no enabled port has ``req_valid`` high, nothing is in flight,
 BIST is not running and the core is not in reset, ``req_ready`` falls at every port and the tiles'
 clocks stop. Counted from the last edge at which ``req_valid`` was seen high at an enabled port,
-``req_ready`` is low after the 19th edge, and the tiles receive no clock edge after the 20th. A
-sleeping block keeps ``req_ready`` low. ``req_valid`` high at an enabled port wakes it, and
+and with no request in flight after that edge, ``req_ready`` is low after the 19th edge and the
+tiles receive no clock edge after the 20th. A request in flight delays both until it has been
+performed. A lone read accepted at that edge gives ``req_ready`` low after the 34th edge and no
+tile clock edge after the 35th, and a lone write gives the 26th and the 27th. A sleeping block keeps ``req_ready`` low. ``req_valid`` high at an enabled port wakes it, and
 ``req_ready`` rises within 4 cycles of the first edge at which ``req_valid`` is seen. A block that
 is waking or asleep holds the request. Nothing is lost, since no request is accepted while
 ``req_ready`` is low.

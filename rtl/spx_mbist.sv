@@ -54,8 +54,8 @@ module spx_mbist (
   );
 
   // stale request after a core reset
-  // A request still high from before the core reset belongs to a run that reset has ended, so a
-  // start needs the request to have been seen low first.
+  // The synchroniser resets low, so armed_q sets in the first cycle after the core reset and a
+  // request still high from before it starts a March. hclk must run until the handshake ends.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       armed_q <= 1'b0;

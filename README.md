@@ -150,14 +150,16 @@ Each finding of the design review and what now covers it:
 - Flat timing in the shift mode cannot run: with `scan_en` held at 1, OpenSTA passes no rising
   edge through the clock gates, so almost no register is clocked. The flat script stops there
   with an error; the sign-off command times shift on its own.
-- `rst_n` must stay low for at least 4 cycles, and `hclk` may be no slower than 4.0 ns (the
-  interface manual). A BIST start still on its way to the core when `rst_n` falls is dropped only
-  if the AHB-Lite slave sees the core reset and drops its request before the core reset ends,
-  three `hclk` cycles against 13 `clk` cycles at the shortest `rst_n`. The core's own guard
-  (`armed_q` in `spx_mbist`) does not hold the request back, since its synchroniser leaves reset at
-  0. A simulation sweep outside the bench (32 phases and 7 delays per period) dropped every such
-  start up to a 4.4 ns `hclk` and ran a March after the reset in some cases from 4.6 ns on, and
-  always with `hclk` stopped. No bench run covers a slow or stopped `hclk`.
+- `rst_n` must stay low for at least 4 cycles, and `hclk` may be no slower than 4.0 ns and must
+  run from a write of `BIST_CTRL` until `STATUS` reads `BIST_BUSY` 0 (the interface manual). The
+  RTL does not mend the case outside these rules. The AHB-Lite slave withdraws a BIST request on a
+  core reset only on `hclk` edges, three `hclk` cycles against 13 `clk` cycles at the shortest
+  `rst_n`, and the core's own guard (`armed_q` in `spx_mbist`) holds nothing back, since its
+  synchroniser leaves reset at 0. A request left standing across a core reset therefore starts a
+  March after it, which clears every word, and `BIST_DONE` reads 1 afterwards. A simulation sweep
+  outside the bench (32 phases and 7 delays per period) dropped every such start up to a 4.4 ns
+  `hclk`, ran a March after the reset in some cases from 4.6 ns on, and always with `hclk`
+  stopped. No bench run covers a slow or stopped `hclk`.
 - The kit's behavioural model of `fakeram_256x128` ORs writes into the word; the sign-off command
   corrects it, and the project's own tests use their own model.
 
