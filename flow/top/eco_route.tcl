@@ -24,10 +24,15 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 top_figures "eco-route: start"
 
-# where each cell stands and what it is, to find what the ECO touched
+# where each cell stands and its footprint, to find what the ECO touched: a twin of another
+# flavour has the same footprint and pins, and keeps its place and wires
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "" name
+  return $name
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
 }
 
 remove_fillers
@@ -62,71 +67,114 @@ foreach entry $::env(TOP_ECO_CLOCK_VT) {
 }
 top_clock_report "eco-route: clock cells swapped"
 
+# --- slew -----------------------------------------------------------------------------------
+# The driver of every pin over its slew limit takes its twin in the flavour TOP_ECO_SLEW_VT
+# (R, L or SL; empty leaves them), except in the clock network. Most such pins are link repeater
+# inputs at the far end of a long segment, where a stronger driver of the same footprint needs
+# no new wire.
+if {$::env(TOP_ECO_SLEW_VT) ne ""} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set over 0
+  set drivers [dict create]
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    incr over
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    if {![regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$::env(TOP_ECO_SLEW_VT)" twin]} continue
+    set master [$db findMaster $twin]
+    if {$master eq "NULL" || $master eq [$inst getMaster]} continue
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "eco-route: $over pins over their slew limit, $swapped of their [dict size $drivers] drivers to $::env(TOP_ECO_SLEW_VT)"
+}
+
 # --- port reset synchronisers -------------------------------------------------------------
 # Each port's synchroniser (two registers side by side under the port's pins) takes a buffer of
-# its own, placed between its registers and fed from the leaf net that fed them.
-set sync_groups [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^gen_port_reset\\?\[(\d+)\\?\]\.port_reset_synchroniser/} [$inst getName] -> port]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} continue
-  dict lappend sync_groups $port $clock_pin
-}
-if {[dict size $sync_groups] != 8} {
-  error "eco-route: expected the synchronisers of 8 ports, found [dict size $sync_groups]"
-}
-dict for {port pins} $sync_groups {
-  set xs {}
-  set ys {}
-  set loads {}
-  set feed [[lindex $pins 0] getNet]
-  foreach pin $pins {
-    if {[$pin getNet] ne $feed} {
-      error "eco-route: port $port's synchroniser registers sit on different clock nets"
-    }
-    lassign [[$pin getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-    set load [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-    if {$load eq ""} {
-      error "eco-route: the timer has no pin for [[$pin getInst] getName]"
-    }
-    lappend loads $load
+# its own, placed between its registers and fed from the leaf net that fed them. The second
+# round of the ECO (TOP_ECO_SYNC=0) finds them buffered already.
+if {$::env(TOP_ECO_SYNC)} {
+  set sync_groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^gen_port_reset\\?\[(\d+)\\?\]\.port_reset_synchroniser/} [$inst getName] -> port]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    dict lappend sync_groups $port $clock_pin
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-  set y [expr {[lindex [lsort -integer $ys] 0] / double($dbu)}]
-  insert_buffer -buffer_cell $::env(TOP_ECO_SYNC_BUFFER) -load_pins $loads -location [list $x $y] \
-    -buffer_name port_reset_clock_$port -net_name port_reset_clock_${port}_net
-}
-puts "eco-route: [dict size $sync_groups] port reset synchronisers on a buffer of their own"
-
-# Sign-off holds registers on port paths within 5% of the period of the mean clock arrival of
-# all registers. The leaf net delays the far ports by some 70 ps against the near ones, so the
-# near ports take a second buffer in series: TOP_ECO_SYNC_CHAIN gives the buffers of each port
-# ("port:count"). The ECO's own timing cannot choose them, since it times the changed nets
-# without wire. On run top-r10 every port had two: 520.2 and 532.7 ps at SS for ports 4 and 3,
-# near their leaf buffers, and 584 to 600 ps for the others, against a mean of 529.8 ps.
-foreach entry $::env(TOP_ECO_SYNC_CHAIN) {
-  lassign [split $entry :] port count
-  if {![dict exists $sync_groups $port]} {
-    error "eco-route: no synchroniser of port $port"
+  if {[dict size $sync_groups] != 8} {
+    error "eco-route: expected the synchronisers of 8 ports, found [dict size $sync_groups]"
   }
-  for {set round 1} {$round < $count} {incr round} {
-    set loads {}
+  dict for {port pins} $sync_groups {
     set xs {}
     set ys {}
-    foreach pin [dict get $sync_groups $port] {
-      lappend loads [sta::find_pin "[[$pin getInst] getName]/CLK"]
+    set loads {}
+    set feed [[lindex $pins 0] getNet]
+    foreach pin $pins {
+      if {[$pin getNet] ne $feed} {
+        error "eco-route: port $port's synchroniser registers sit on different clock nets"
+      }
       lassign [[$pin getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
+      set load [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+      if {$load eq ""} {
+        error "eco-route: the timer has no pin for [[$pin getInst] getName]"
+      }
+      lappend loads $load
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-    set y [expr {[lindex [lsort -integer $ys] end] / double($dbu)}]
+    set y [expr {[lindex [lsort -integer $ys] 0] / double($dbu)}]
     insert_buffer -buffer_cell $::env(TOP_ECO_SYNC_BUFFER) -load_pins $loads -location [list $x $y] \
-      -buffer_name port_reset_clock_${port}_$round -net_name port_reset_clock_${port}_${round}_net
+      -buffer_name port_reset_clock_$port -net_name port_reset_clock_${port}_net
   }
-  puts "eco-route: port $port's synchroniser behind $count buffers"
+  puts "eco-route: [dict size $sync_groups] port reset synchronisers on a buffer of their own"
+
+  # Sign-off holds registers on port paths within 5% of the period of the mean clock arrival of
+  # all registers. The leaf net delays the far ports by some 70 ps against the near ones, so the
+  # near ports take a second buffer in series: TOP_ECO_SYNC_CHAIN gives the buffers of each port
+  # ("port:count"). The ECO's own timing cannot choose them, since it times the changed nets
+  # without wire. On run top-r10 every port had two: 520.2 and 532.7 ps at SS for ports 4 and 3,
+  # near their leaf buffers, and 584 to 600 ps for the others, against a mean of 529.8 ps.
+  foreach entry $::env(TOP_ECO_SYNC_CHAIN) {
+    lassign [split $entry :] port count
+    if {![dict exists $sync_groups $port]} {
+      error "eco-route: no synchroniser of port $port"
+    }
+    for {set round 1} {$round < $count} {incr round} {
+      set loads {}
+      set xs {}
+      set ys {}
+      foreach pin [dict get $sync_groups $port] {
+        lappend loads [sta::find_pin "[[$pin getInst] getName]/CLK"]
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+      set y [expr {[lindex [lsort -integer $ys] end] / double($dbu)}]
+      insert_buffer -buffer_cell $::env(TOP_ECO_SYNC_BUFFER) -load_pins $loads -location [list $x $y] \
+        -buffer_name port_reset_clock_${port}_$round -net_name port_reset_clock_${port}_${round}_net
+    }
+    puts "eco-route: port $port's synchroniser behind $count buffers"
+  }
 }
 
 # --- repair ---------------------------------------------------------------------------------
@@ -144,6 +192,36 @@ if {$::env(TOP_ECO_REPAIR)} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis [get_pins -of_objects [get_cells {gen_bank*bist_mux.select_q*}] -filter "direction == output"]
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 2
+
+# Repair leaves some port inputs into the tiles below the margin (req_addr[8] of tiles 2 and 3 at
+# -8.8 and -3.2 ps on top-r19, with some 50 ps of setup slack). Each endpoint still below it takes
+# a TOP_ECO_HOLD_BUFFER beside its pin, at most three in series, while its setup slack is over
+# 25 ps. Empty leaves them.
+if {$::env(TOP_ECO_HOLD_BUFFER) ne ""} {
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set loads {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(TOP_ECO_HOLD_MARGIN)] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] > 25} {
+        lappend loads $pin
+      }
+    }
+    if {![llength $loads]} break
+    foreach pin $loads {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      incr added
+      insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name hold_pin_$added -net_name hold_pin_${added}_net
+    }
+  }
+  puts "eco-route: $added buffers ahead of pins that repair left below the hold margin"
+}
 # functional mode again, as constraints/monrovia_func.sdc holds it
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach pin [get_pins -of_objects [get_cells {gen_bank*bist_mux.select_q*}] -filter "direction == output"] {
@@ -156,7 +234,7 @@ top_figures "eco-route: repaired"
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
@@ -181,7 +259,7 @@ set reach [expr {2 * $dbu}]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [footprint $inst] {*}[$inst getLocation]]} continue
   lappend changed [$inst getBBox]
 }
 proc near {box boxes} {

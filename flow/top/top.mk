@@ -173,22 +173,48 @@ TOP_ECO_HOLD_MARGIN ?= 2
 # passes of the routing ECO's detailed route after its first
 TOP_ECO_ROUTE_END_ITER ?= 6
 TOP_ECO_THREADS ?= $(TOP_ROUTE_THREADS)
+# one round of the routing ECO: $(1) the stage written, $(2) the stage read, $(3) the router's
+# report of the nets to route again, $(4) the round's settings
+TOP_ECO_ROUTER = $(TOP_STAMPED) $(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef \
+  $(3) $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
+  flow/top/eco_route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
+  $(4) TOP_ECO_DRC=$(3) STAGE_INPUT=$(TOP_BUILD)/$(2).odb STAGE_OUTPUT=$(TOP_BUILD)/$(1).odb \
+  openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit -log $(TOP_BUILD)/$(1).log flow/top/eco_route.tcl
 .PHONY: top-eco-route
 top-eco-route: top-eco
-	$(TOP_STAMPED) $(TOP_BUILD)/8_eco_route.odb $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.spef \
-	  $(TOP_BUILD)/5_2_route.drc.rpt $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
-	  flow/top/eco_route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
-	  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
-	  TOP_ECO_SYNC_BUFFER=$(TOP_ECO_SYNC_BUFFER) TOP_ECO_SYNC_CHAIN="$(TOP_ECO_SYNC_CHAIN)" TOP_ECO_CLOCK_VT="$(TOP_ECO_CLOCK_VT)" \
-	  TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) \
-	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_DROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
-	  TOP_ECO_DRC=$(TOP_BUILD)/5_2_route.drc.rpt \
-	  STAGE_INPUT=$(TOP_BUILD)/7_eco.odb STAGE_OUTPUT=$(TOP_BUILD)/8_eco_route.odb \
-	  openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit -log $(TOP_BUILD)/8_eco_route.log flow/top/eco_route.tcl
+	$(call TOP_ECO_ROUTER,8_eco_route,7_eco,$(TOP_BUILD)/5_2_route.drc.rpt,\
+	  TOP_ECO_SYNC=1 TOP_ECO_SYNC_BUFFER=$(TOP_ECO_SYNC_BUFFER) TOP_ECO_SYNC_CHAIN="$(TOP_ECO_SYNC_CHAIN)" \
+	  TOP_ECO_CLOCK_VT="$(TOP_ECO_CLOCK_VT)" TOP_ECO_SLEW_VT= TOP_ECO_HOLD_BUFFER= TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  TOP_ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_DROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 	$(TOP_STAMPED) $(TOP_BUILD)/8_eco_route.gds $(TOP_BUILD)/8_eco_route.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
 	  flow/top/gds.sh flow/top/tile_cells.py -- \
 	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 8_eco_route $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
+
+# Second round of the routing ECO (flow/top/eco_route.tcl), on the first round's routed and
+# extracted database: clock gates and the drivers of pins over their slew limit take another
+# flavour, hold is repaired on extracted wires, and the nets that the first round left with a
+# violation are routed again, with TOP_REROUTE_END_ITER passes after the first; then the GDS.
+# The gates of tiles 4 to 7 in LVT put those tiles about 12 ps later at SS. On top-r19's routed
+# layout the stage-3 links into them missed setup by up to 9.2 ps, with 9 to 73 ps to spare in
+# the links back (runs/top-r20.rst).
+TOP_REROUTE_CLOCK_VT ?= gen_tile_gate[4].tile_gate.gate:L gen_tile_gate[5].tile_gate.gate:L \
+  gen_tile_gate[6].tile_gate.gate:L gen_tile_gate[7].tile_gate.gate:L
+TOP_REROUTE_SLEW_VT ?= SL
+TOP_REROUTE_HOLD_MARGIN ?= 5
+TOP_REROUTE_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+TOP_REROUTE_END_ITER ?= 40
+.PHONY: top-eco-reroute
+top-eco-reroute: top-eco-route
+	$(call TOP_ECO_ROUTER,9_eco_reroute,8_eco_route,$(TOP_BUILD)/8_eco_route.drc.rpt,\
+	  TOP_ECO_SYNC=0 TOP_ECO_CLOCK_VT="$(TOP_REROUTE_CLOCK_VT)" TOP_ECO_SLEW_VT=$(TOP_REROUTE_SLEW_VT) \
+	  TOP_ECO_HOLD_BUFFER=$(TOP_REROUTE_HOLD_BUFFER) TOP_ECO_REPAIR=0 \
+	  TOP_ECO_HOLD_MARGIN=$(TOP_REROUTE_HOLD_MARGIN) TOP_DROUTE_END_ITER=$(TOP_REROUTE_END_ITER))
+	$(TOP_STAMPED) $(TOP_BUILD)/9_eco_reroute.gds $(TOP_BUILD)/9_eco_reroute.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
+	  flow/top/gds.sh flow/top/tile_cells.py -- \
+	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 9_eco_reroute $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
 
 # ECO on the routed database after the routing ECO (flow/top/eco_links.tcl): repeaters added on
 # the link chains whose tile input comes within TOP_LINK_MARGIN ps of missing setup at SS, or
