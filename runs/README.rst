@@ -548,6 +548,15 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - full load 177.1 mW of standard cells; idle 4.1%, partial 33.1%
+   * - ``top-r20``
+     - top
+     - second round of the routing ECO on ``top-r19``'s ``8_eco_route`` (``9_eco_reroute``): gates of tiles 4 to 7 in LVT, 14 slew drivers in SLVT, hold repair and 4 pin buffers, 1,868 nets routed again; stopped in its 24th pass of 41 on DRT-1231 at a tile pin, no database
+     - -1.76 after the round's repair (changed nets without wire; -9.18 before it)
+     - -1.76
+     - +5.04 at FF after the round's repair (-8.77 before it)
+     - n/a
+     - 4,336 after its first pass, 179 after its 23rd
+     - 26,852 cells kept, 177 changed
 
 Records
 -------
@@ -634,4 +643,5 @@ Records
 - ``tile-r10.rst``: run ``tile-r10``, the tile rebuilt from a clean checkout, its sign-off run
   (``tile-r10-signoff.txt``) and its release check.
 - ``levels-r9.rst``: run ``levels-r9`` (flat timing on ``top-r19``).
+- ``top-r20.rst``: run ``top-r20``, the second round of the routing ECO on ``top-r19``.
 - ``power-r8.rst``: run ``power-r8`` (power on ``top-r19``).

@@ -30,6 +30,14 @@ defaults, as `make signoff` builds them (runs `tile-r10` and `top-r19`).
 - Flat timing across both levels (`levels-r9`) reads -102.1 ps of setup at SS, hold -13.0 ps at
   FF, insertion 628.8 ps and skew 167.3 ps. Power of the three workloads (`power-r8`) passes
   its ratios, scan shift passes every chain and `make wells-top` finds every n-well tied.
+- A second round of the routing ECO (`make top-eco-reroute`, `9_eco_reroute`, run `top-r20`) is
+  meant to take `top-r19`'s layout to 48 passes and mend its hold and setup misses
+  (`runs/top-r20.rst`). Its hold repair and clock gate swaps took the flow's own worst hold to
+  +5.0 ps and setup to -1.8 ps (changed nets timed without wire), and 23 passes took the router
+  to 179 violations (615 after the first round), but the 24th pass stopped on a tile pin without
+  access point (DRT-1231), which the script's answer cannot mend, so the round has no database.
+  The flow's last stage and `make signoff` stay at `8_eco_route`, and every figure above is
+  `top-r19`'s.
 
 Every miss stands in `signoff/pending` with its figure, the sign-off command's under the key of
 its item and those of the project's own scripts under keys without a colon. The figures below
@@ -106,7 +114,15 @@ Each finding of the design review and what now covers it:
   `8_eco_route`, the top's last stage) routes again every net that it left a violation on, over 7
   passes (`TOP_DROUTE_END_ITER=0`, `TOP_ECO_ROUTE_END_ITER=6`, 14 threads). What the router
   leaves sits where the top's wires reach the tiles' east and west edge pins, and no pass has
-  cleared it.
+  cleared it. The second round (`make top-eco-reroute`) routes again the nets that the first left
+  a violation on, over 41 more passes (`TOP_REROUTE_END_ITER=40`). On `top-r20` it stopped in
+  its 24th pass on a tile pin without access point (DRT-1231). The script answers that error by
+  routing again the nets of the cells within 2 um of the pin's cell, and no cell stands within
+  2 um of a tile, so for a tile pin it changes nothing and starts the whole detailed route again.
+- 103 of the 117 pins over the slew limit in the flow's timing of `top-r19` are link repeater
+  inputs driven straight from a tile output, which no flavour swap at the top reaches. The second
+  round swaps the other drivers to SLVT (109 pins left in a trial); a buffer at each tile output
+  would sit at the tiles' edges, where the router's violations are.
 - The routing ECO's slew and setup repair (`TOP_ECO_REPAIR=1`) time every net that they change
   without wire, since its SPEF is gone and placement estimates beside the SPEF stopped the first
   `insert_buffer` (EST-0104). On `top-r10` that repair put 348 buffers on the links and setup read
@@ -185,7 +201,7 @@ The test command, which CI runs:
 
     make ci
 
-It passed (`ci: 9 passed, 0 failed`) in about 23 minutes on a fresh clone of commit `d0141d8`
+It passed (`ci: 9 passed, 0 failed`) in about 15 minutes on a fresh clone of commit `cf4059b`
 with an empty HOME, beside the top's routing ECO. It runs the sign-off command's lock, design,
 bench and mutation checks on both levels and its line and branch coverage of the RTL, the tile's flow through global placement with
 its constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on
@@ -209,6 +225,7 @@ clocked tile before routing), `make tile-release tile-release-check tile-release
 released views, their comparison with a rebuilt tile, and that comparison failing on a bad copy),
 `make top-grt` (the top's placement study), `make top-route top-finish`, `make top-eco` (the top's
 ECO by threshold voltage, `7_eco`), `make top-eco-route` (the routing ECO, `8_eco_route`),
+`make top-eco-reroute` (its second round, `9_eco_reroute`, not yet in `make signoff`),
 `make top-eco-links` (not in the flow), `make top-picture-route` (the layout picture),
 `make scan-shift-tile scan-shift-top`, `make levels-flat-ss levels-flat-ff levels-slvt` (flat
 timing and the SLVT share of both levels), `make power-workloads` (power of the three workloads)
