@@ -175,7 +175,10 @@ Not done
 --------
 
 - The answer to DRT-1231 at a tile pin. Routing the pin's own net again, and the nets whose
-  wires pass within a few um of the pin, is the next change; it was not written or tried.
+  wires pass within a few um of the pin, is one candidate; ending the round after its 23rd pass,
+  before the failing one, is another. Neither was written or tried, and a complete round takes
+  about five hours on this machine, so the next start also needs a session of its own before
+  the sign-off's two and a half hours.
 - A complete second round, its extraction, sign-off, flat timing, scan shift, four-state test,
   n-well check, power and layout picture. The figures of the handed-over layout stay those of
   ``top-r19``, whose ``8_eco_route`` is still the flow's last stage.
