@@ -321,7 +321,8 @@ clocks stop. Counted from the last edge at which ``req_valid`` was seen high at 
 and with no request in flight after that edge, ``req_ready`` is low after the 19th edge and the
 tiles receive no clock edge after the 20th. A request in flight delays both until it has been
 performed. A lone read accepted at that edge gives ``req_ready`` low after the 34th edge and no
-tile clock edge after the 35th, and a lone write gives the 26th and the 27th. A sleeping block keeps ``req_ready`` low. ``req_valid`` high at an enabled port wakes it, and
-``req_ready`` rises within 4 cycles of the first edge at which ``req_valid`` is seen. A block that
-is waking or asleep holds the request. Nothing is lost, since no request is accepted while
+tile clock edge after the 35th, and a lone write gives the 26th and the 27th. A sleeping block
+keeps ``req_ready`` low. ``req_valid`` high at an enabled port wakes it, and ``req_ready`` rises
+within 4 cycles of the first edge at which ``req_valid`` is seen. A block that is waking or asleep
+holds the request. Nothing is lost, since no request is accepted while
 ``req_ready`` is low.
