@@ -557,6 +557,24 @@ Figures come from the logs named in each record.
      - n/a
      - 4,336 after its first pass, 179 after its 23rd
      - 26,852 cells kept, 177 changed
+   * - ``top-r21``
+     - top
+     - the second round of ``top-r20`` again on ``top-r19``'s ``8_eco_route``, its detailed route ended after its 23rd pass (``TOP_REROUTE_END_ITER=22``); repeated ``top-r20`` exactly to that pass; not signed off
+     - -19.42 after the round, extracted, on one endpoint (the next +0.5)
+     - -19.42
+     - +3.25 at FF after the round, extracted
+     - n/a
+     - 179 after the round (157 at the tiles' east and west edges)
+     - 26,852 cells kept, 177 changed
+   * - ``levels-r10``
+     - both
+     - flat timing and SLVT share on the top's ``9_eco_reroute`` of ``top-r21`` and the tile's ``7_eco`` of ``tile-r10``
+     - -99.4 at SS
+     - -28,588
+     - +8.1 at SS, +0.5 at FF
+     - n/a
+     - n/a
+     - insertion 629.1 ps, skew 157.0 ps; SLVT 9.78%
 
 Records
 -------
@@ -645,3 +663,6 @@ Records
 - ``levels-r9.rst``: run ``levels-r9`` (flat timing on ``top-r19``).
 - ``top-r20.rst``: run ``top-r20``, the second round of the routing ECO on ``top-r19``.
 - ``power-r8.rst``: run ``power-r8`` (power on ``top-r19``).
+- ``top-r21.rst``: run ``top-r21``, the second round of the routing ECO ended after its 23rd
+  pass, with the project's own scripts on it (``top-r21.png``).
+- ``levels-r10.rst``: run ``levels-r10`` (flat timing on ``top-r21``).

@@ -199,13 +199,15 @@ top-eco-route: top-eco
 # violation are routed again, with TOP_REROUTE_END_ITER passes after the first; then the GDS.
 # The gates of tiles 4 to 7 in LVT put those tiles about 12 ps later at SS. On top-r19's routed
 # layout the stage-3 links into them missed setup by up to 9.2 ps, with 9 to 73 ps to spare in
-# the links back (runs/top-r20.rst).
+# the links back (runs/top-r20.rst). The round ends after its 23rd pass: on top-r20 the 24th
+# stopped with DRT-1231 at a tile pin (gen_tile[5].tile/s3_out_flit[153]) that had an access point
+# at the start and no violation near it, where the script's answer finds no cell to route again.
 TOP_REROUTE_CLOCK_VT ?= gen_tile_gate[4].tile_gate.gate:L gen_tile_gate[5].tile_gate.gate:L \
   gen_tile_gate[6].tile_gate.gate:L gen_tile_gate[7].tile_gate.gate:L
 TOP_REROUTE_SLEW_VT ?= SL
 TOP_REROUTE_HOLD_MARGIN ?= 5
 TOP_REROUTE_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-TOP_REROUTE_END_ITER ?= 40
+TOP_REROUTE_END_ITER ?= 22
 .PHONY: top-eco-reroute
 top-eco-reroute: top-eco-route
 	$(call TOP_ECO_ROUTER,9_eco_reroute,8_eco_route,$(TOP_BUILD)/8_eco_route.drc.rpt,\

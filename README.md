@@ -30,14 +30,16 @@ defaults, as `make signoff` builds them (runs `tile-r10` and `top-r19`).
 - Flat timing across both levels (`levels-r9`) reads -102.1 ps of setup at SS, hold -13.0 ps at
   FF, insertion 628.8 ps and skew 167.3 ps. Power of the three workloads (`power-r8`) passes
   its ratios, scan shift passes every chain and `make wells-top` finds every n-well tied.
-- A second round of the routing ECO (`make top-eco-reroute`, `9_eco_reroute`, run `top-r20`) is
-  meant to take `top-r19`'s layout to 48 passes and mend its hold and setup misses
-  (`runs/top-r20.rst`). Its hold repair and clock gate swaps took the flow's own worst hold to
-  +5.0 ps and setup to -1.8 ps (changed nets timed without wire), and 23 passes took the router
-  to 179 violations (615 after the first round), but the 24th pass stopped on a tile pin without
-  access point (DRT-1231), which the script's answer cannot mend, so the round has no database.
-  The flow's last stage and `make signoff` stay at `8_eco_route`, and every figure above is
-  `top-r19`'s.
+- A second round of the routing ECO (`make top-eco-reroute`, `9_eco_reroute`) on `top-r19`'s layout
+  swaps the clock gates of tiles 4 to 7 to LVT, repairs hold and routes again the nets that the
+  first round left a violation on, over 23 passes (run `top-r21`, `runs/top-r21.rst`). It leaves 179
+  router violations, 157 of them at the tiles' east and west edges. The flow's timing on its
+  extracted wires reads hold +3.25 ps at FF and setup -19.42 ps at SS on one stage-3 link endpoint
+  into tile 6 (the next passes by 0.5 ps). Flat timing (`levels-r10`) reads setup -99.4 ps at SS,
+  hold +0.5 ps at FF, insertion 629.1 ps and skew 157.0 ps. The sign-off command's `lvs` group alone
+  finds 1 short in its GDS (12 on `top-r19`). Only that group of the sign-off command was run on the
+  round's layout, so the flow's last stage and `make signoff` stay at `8_eco_route`, and the figures
+  above are `top-r19`'s.
 
 Every miss stands in `signoff/pending` with its figure, the sign-off command's under the key of
 its item and those of the project's own scripts under keys without a colon. The figures below
@@ -115,10 +117,11 @@ Each finding of the design review and what now covers it:
   passes (`TOP_DROUTE_END_ITER=0`, `TOP_ECO_ROUTE_END_ITER=6`, 14 threads). What the router
   leaves sits where the top's wires reach the tiles' east and west edge pins, and no pass has
   cleared it. The second round (`make top-eco-reroute`) routes again the nets that the first left
-  a violation on, over 41 more passes (`TOP_REROUTE_END_ITER=40`). On `top-r20` it stopped in
-  its 24th pass on a tile pin without access point (DRT-1231). The script answers that error by
-  routing again the nets of the cells within 2 um of the pin's cell, and no cell stands within
-  2 um of a tile, so for a tile pin it changes nothing and starts the whole detailed route again.
+  a violation on, over 23 more passes (`TOP_REROUTE_END_ITER=22`), and leaves 179 (`top-r21`).
+  It ends there because its 24th pass stopped on a tile pin without access point (DRT-1231) on
+  `top-r20`. The script answers that error by routing again the nets of the cells within 2 um of
+  the pin's cell, and no cell stands within 2 um of a tile, so for a tile pin it changes nothing
+  and starts the whole detailed route again.
 - 103 of the 117 pins over the slew limit in the flow's timing of `top-r19` are link repeater
   inputs driven straight from a tile output, which no flavour swap at the top reaches. The second
   round swaps the other drivers to SLVT (109 pins left in a trial); a buffer at each tile output
@@ -215,7 +218,8 @@ shift, n-well ties, flat timing, SLVT share and power). The flow's defaults are 
 run `top-r19`: the top's detailed route ends after its first pass and the routing ECO runs 7
 passes, both on 14 threads. On this machine (15 cores) the tile took about three hours beside the
 top (`tile-r10`), the top about three hours to `7_eco` and 2 hours 49 minutes for its routing
-ECO, and the top's sign-off 2 hours 32 minutes (`top-r19`).
+ECO, and the top's sign-off 2 hours 32 minutes (`top-r19`). The routing ECO's second round
+(`make top-eco-reroute`, not yet in `make signoff`) took 3 hours 58 minutes (`top-r21`).
 
 Other targets: `make model` (Murphi, outside CI), `make tile-place`, `make tile-abstract` (views
 of the placed tile), `make tile-finish tile-views` (the routed tile and its views), `make tile-eco`
