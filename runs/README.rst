@@ -575,6 +575,15 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - insertion 629.1 ps, skew 157.0 ps; SLVT 9.78%
+   * - ``power-r9``
+     - both
+     - power of the three workloads on ``top-r21`` and ``tile-r10``, extracted, at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full load 177.2 mW of standard cells; idle 4.1%, partial 33.1%
 
 Records
 -------
@@ -666,3 +675,4 @@ Records
 - ``top-r21.rst``: run ``top-r21``, the second round of the routing ECO ended after its 23rd
   pass, with the project's own scripts on it (``top-r21.png``).
 - ``levels-r10.rst``: run ``levels-r10`` (flat timing on ``top-r21``).
+- ``power-r9.rst``: run ``power-r9`` (power on ``top-r21``).

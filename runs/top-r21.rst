@@ -50,7 +50,7 @@ The project's own scripts on this layout, with ``TOP_FINAL=9_eco_reroute`` on ma
     make wells-top                           wells: 4353 n-wells, 0 reach no tap
     make scan-shift-top                      83 passed, 0 failed
     make top-picture-route                   runs/top-r21.png
-    flat timing                              run levels-r10
+    flat timing and power                    runs levels-r10 and power-r9
 
 ``make fourstate`` reads the RTL only, which this run did not change, and was not run again.
 

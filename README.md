@@ -37,9 +37,10 @@ defaults, as `make signoff` builds them (runs `tile-r10` and `top-r19`).
   extracted wires reads hold +3.25 ps at FF and setup -19.42 ps at SS on one stage-3 link endpoint
   into tile 6 (the next passes by 0.5 ps). Flat timing (`levels-r10`) reads setup -99.4 ps at SS,
   hold +0.5 ps at FF, insertion 629.1 ps and skew 157.0 ps. The sign-off command's `lvs` group alone
-  finds 1 short in its GDS (12 on `top-r19`). Only that group of the sign-off command was run on the
-  round's layout, so the flow's last stage and `make signoff` stay at `8_eco_route`, and the figures
-  above are `top-r19`'s.
+  finds 1 short in its GDS (12 on `top-r19`). Power of the three workloads (`power-r9`) passes its
+  ratios, scan shift passes every chain and `make wells-top` finds every n-well tied. Only that
+  group of the sign-off command was run on the round's layout, so the flow's last stage and `make
+  signoff` stay at `8_eco_route`, and the figures above are `top-r19`'s.
 
 Every miss stands in `signoff/pending` with its figure, the sign-off command's under the key of
 its item and those of the project's own scripts under keys without a colon. The figures below
