@@ -38,9 +38,9 @@ defaults, as `make signoff` builds them (runs `tile-r10` and `top-r19`).
   into tile 6 (the next passes by 0.5 ps). Flat timing (`levels-r10`) reads setup -99.4 ps at SS,
   hold +0.5 ps at FF, insertion 629.1 ps and skew 157.0 ps. The sign-off command's `lvs` group alone
   finds 1 short in its GDS (12 on `top-r19`). Power of the three workloads (`power-r9`) passes its
-  ratios, scan shift passes every chain and `make wells-top` finds every n-well tied. Only that
-  group of the sign-off command was run on the round's layout, so the flow's last stage and `make
-  signoff` stay at `8_eco_route`, and the figures above are `top-r19`'s.
+  ratios, scan shift passes every chain and `make wells-top` finds every n-well tied. Of the
+  sign-off command only the `lvs` group was run on the round's layout, so the flow's last stage and
+  `make signoff` stay at `8_eco_route`, and the figures above are `top-r19`'s.
 
 Every miss stands in `signoff/pending` with its figure, the sign-off command's under the key of
 its item and those of the project's own scripts under keys without a colon. The figures below
