@@ -50,7 +50,7 @@ signoff:
 	$(MAKE) tile-views tile-release-check
 	$(SIGNOFF) run signoff/monrovia_tile.toml -j $(THREADS)
 	$(MAKE) scan-shift-tile
-	$(MAKE) top-eco-route
+	$(MAKE) top-eco-vt-final
 	$(SIGNOFF) run signoff/monrovia.toml -j $(THREADS)
 	$(MAKE) fourstate scan-shift-top wells-top wells-top-bad
 	$(MAKE) levels-flat-ss levels-flat-ff levels-slvt

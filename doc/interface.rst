@@ -254,7 +254,9 @@ Registers
    * - ``BIST_BUSY``
      - 1 from a write of ``BIST_CTRL`` until BIST has ended. Reset value 0.
    * - ``BIST_DONE``
-     - 1 once a BIST has ended normally, until the next start or ``rst_n``. Reset value 0.
+     - 1 once a BIST has ended normally, until the next start or a ``rst_n`` during which ``hclk``
+       runs. If ``hclk`` stops while the core is in reset, it may keep its value, and
+       ``BIST_RESULT`` then still reads the result of that BIST. Reset value 0.
    * - ``CORE_RESET``
      - 1 while the core domain is in reset, about two ``hclk`` cycles late.
    * - ``AWAKE``

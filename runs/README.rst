@@ -584,6 +584,60 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - full load 177.2 mW of standard cells; idle 4.1%, partial 33.1%
+   * - ``top-r22a``
+     - top
+     - ECO by threshold voltage alone on ``top-r21``'s ``9_eco_reroute`` (no clock cell swapped, 5 ps margin); a variant, its sign-off stopped after its first groups
+     - +3.53 in the flow's timing
+     - 0
+     - +3.25 at FF in the flow's timing
+     - n/a
+     - 179 (wires of ``top-r21``)
+     - 54 cells to SLVT
+   * - ``top-r22b``
+     - top
+     - the gates of tiles 6 and 7 in RVT, then the ECO by threshold voltage, on ``top-r21``'s ``9_eco_reroute``; a variant, not signed off
+     - -7.92 in the flow's timing
+     - n/a
+     - +3.23 at FF in the flow's timing
+     - n/a
+     - 179 (wires of ``top-r21``)
+     - 73 cells to SLVT; flat skew 146.1 ps, flat hold -1.0 ps at FF
+   * - ``top-r22``
+     - top
+     - ``clock_trunk_2_6`` in LVT (``10_clock_vt``), then the ECO by threshold voltage with a 5 ps margin (``11_eco_vt``), on ``top-r21``'s ``9_eco_reroute``; sign-off FAIL, 22 passed
+     - -12.1 at sign-off (+5.06 in the flow's timing)
+     - -31.7 at sign-off
+     - +3.2 at FF at sign-off
+     - n/a
+     - 179 (199 markers and 26 shorts in sign-off's ``routing``)
+     - 27 cells to SLVT
+   * - ``top-r22c``
+     - top
+     - ``top-r22``'s ``10_clock_vt`` with the ECO by threshold voltage at a 25 ps margin; a study, sign-off's ``slack`` and ``electrical`` groups only
+     - -6.4 at sign-off's ``slack`` group, 1 endpoint (+11.28 in the flow's timing)
+     - n/a
+     - +3.2 at FF at sign-off's ``slack`` group
+     - n/a
+     - 179 (wires of ``top-r21``)
+     - 348 cells to SLVT
+   * - ``levels-r11``
+     - both
+     - flat timing and SLVT share on the top's ``11_eco_vt`` of ``top-r22`` and the tile's ``7_eco`` of ``tile-r10``
+     - -99.3 at SS
+     - -25,714
+     - +8.1 at SS, +1.6 at FF
+     - n/a
+     - n/a
+     - insertion 629.1 ps, skew 149.3 ps; SLVT 9.79%
+   * - ``power-r10``
+     - both
+     - power of the three workloads on ``top-r22`` and ``tile-r10``, extracted, at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full load 177.2 mW of standard cells; idle 4.1%, partial 33.1%
 
 Records
 -------
@@ -676,3 +730,8 @@ Records
   pass, with the project's own scripts on it (``top-r21.png``).
 - ``levels-r10.rst``: run ``levels-r10`` (flat timing on ``top-r21``).
 - ``power-r9.rst``: run ``power-r9`` (power on ``top-r21``).
+- ``top-r22.rst``: runs ``top-r22a``, ``top-r22b``, ``top-r22`` and ``top-r22c``, the clock
+  flavour and threshold-voltage ECO on ``top-r21``'s layout, the top's last stages, with
+  ``top-r22``'s sign-off (``top-r22-signoff.txt``).
+- ``levels-r11.rst``: run ``levels-r11`` (flat timing on ``top-r22``).
+- ``power-r10.rst``: run ``power-r10`` (power on ``top-r22``).

@@ -10,19 +10,19 @@ monrovia,bench_stride_pitch256_rate,1
 monrovia,bench_stride_pitch32_rate,1
 monrovia,bench_stride_pitch512_rate,1
 monrovia,bench_stride_pitch64_rate,1
-monrovia,cell_area_um2,4299.88
+monrovia,cell_area_um2,4312.78
 monrovia,core_area_um2,252815
 monrovia,die_area_um2,253989
 monrovia,excepted_endpoints,510
 monrovia,exceptions,28
-monrovia,hold_slack_ns,-0.005058
+monrovia,hold_slack_ns,0.003233
 monrovia,max_delays_ns,12.786
 monrovia,period_ns,0.943
-monrovia,power_mw,214.104
-monrovia,setup_slack_ns,-0.013322
+monrovia,power_mw,214.182
+monrovia,setup_slack_ns,-0.012099
 monrovia,synth_cells,11438
 monrovia,timed_endpoints,53346
-monrovia,wire_length_um,3.03786e+06
+monrovia,wire_length_um,3.03823e+06
 monrovia_tile,bench_block_gbps,135.74
 monrovia_tile,bench_collision_grants,96
 monrovia_tile,bench_cycles,4088

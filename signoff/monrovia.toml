@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 top = "build/monrovia"
-top_final = "8_eco_route"
+top_final = "11_eco_vt"
 tile = "build/monrovia_tile"
 tile_final = "7_eco"
 

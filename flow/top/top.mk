@@ -1,7 +1,7 @@
 TOP_BUILD ?= build/monrovia
 # the top's last stage, which sign-off, flat timing, power and the scan and well checks read:
-# the routing ECO since run top-r11
-TOP_FINAL := 8_eco_route
+# the ECO by threshold voltage on the routing ECO's second round since run top-r22
+TOP_FINAL := 11_eco_vt
 # the released tile views, which make tile-release-check holds to the tile built here byte for byte
 TILE_VIEWS ?= views/monrovia_tile
 TOP_NORTH_BAND ?= 64
@@ -217,6 +217,35 @@ top-eco-reroute: top-eco-route
 	$(TOP_STAMPED) $(TOP_BUILD)/9_eco_reroute.gds $(TOP_BUILD)/9_eco_reroute.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
 	  flow/top/gds.sh flow/top/tile_cells.py -- \
 	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 9_eco_reroute $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
+
+# The top's last stages, on the second round's routed and extracted database; no wire changes.
+# First the clock cells of TOP_FINAL_CLOCK_VT take another flavour (flow/top/clock_vt.tcl),
+# which keeps the input's parasitics. clock_trunk_2_6 in LVT, the buffer that drives only the
+# gates of tiles 6 and 7, puts those tiles later at SS, the earliest tiles of the flat clock tree
+# and the capture side of the stage-3 links from tile 2, which missed setup by 19.4 ps on top-r21
+# (runs/top-r22.rst). Then the cells on the setup paths within TOP_FINAL_VT_MARGIN ps of missing
+# at SS take their SLVT twin (flow/top/eco_vt.tcl, as top-eco); then the GDS.
+TOP_FINAL_CLOCK_VT ?= clock_trunk_2_6:L
+TOP_FINAL_VT_MARGIN ?= 5
+.PHONY: top-clock-vt top-eco-vt-final
+top-clock-vt: top-eco-reroute
+	$(TOP_STAMPED) $(TOP_BUILD)/10_clock_vt.odb $(TOP_BUILD)/9_eco_reroute.odb flow/top/clock_vt.tcl -- \
+	  env TOP_CLOCK_VT="$(TOP_FINAL_CLOCK_VT)" STAGE_INPUT=$(TOP_BUILD)/9_eco_reroute.odb \
+	  STAGE_OUTPUT=$(TOP_BUILD)/10_clock_vt.odb \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/10_clock_vt.log flow/top/clock_vt.tcl
+	cmp -s $(TOP_BUILD)/9_eco_reroute.spef $(TOP_BUILD)/10_clock_vt.spef || \
+	  cp $(TOP_BUILD)/9_eco_reroute.spef $(TOP_BUILD)/10_clock_vt.spef
+
+top-eco-vt-final: top-clock-vt
+	$(TOP_STAMPED) $(TOP_BUILD)/11_eco_vt.odb $(TOP_BUILD)/10_clock_vt.odb $(TOP_BUILD)/10_clock_vt.spef \
+	  $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib flow/top/eco_vt.tcl \
+	  $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(TOP_ENV)) TOP_ECO_MARGIN=$(TOP_FINAL_VT_MARGIN) \
+	  STAGE_INPUT=$(TOP_BUILD)/10_clock_vt.odb STAGE_OUTPUT=$(TOP_BUILD)/11_eco_vt.odb \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/11_eco_vt.log flow/top/eco_vt.tcl
+	$(TOP_STAMPED) $(TOP_BUILD)/11_eco_vt.gds $(TOP_BUILD)/11_eco_vt.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
+	  flow/top/gds.sh flow/top/tile_cells.py -- \
+	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 11_eco_vt $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
 
 # ECO on the routed database after the routing ECO (flow/top/eco_links.tcl): repeaters added on
 # the link chains whose tile input comes within TOP_LINK_MARGIN ps of missing setup at SS, or
