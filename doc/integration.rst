@@ -60,7 +60,7 @@ The setup uncertainty is 30 ps on ``clk`` and 40 ps on ``hclk``, and the hold un
 ``hclk`` only for the configuration fetch after ``rst_n``, and after an ``hresetn`` that meets a
 configuration value while the core takes it.
 
-The ``clk`` tree of the handed-over layout (run ``top-r19``, flat timing run ``levels-r9``) measures as
+The ``clk`` tree of the handed-over layout (run ``top-r22``, flat timing run ``levels-r11``) measures as
 follows. Insertion and skew are taken with 5% late and early derate over every register of the
 eight tiles, and the mean arrival is taken midway between early and late over the top's own
 registers.
@@ -73,16 +73,16 @@ registers.
      - FF
      - limit
    * - insertion, pin to the latest tile register
-     - 628.8 ps
-     - 447.5 ps
+     - 629.1 ps
+     - 447.8 ps
      - 595 ps at SS
    * - skew across the tiles' registers
-     - 167.3 ps
-     - 132.2 ps
+     - 149.3 ps
+     - 125.6 ps
      - 100 ps
    * - mean register arrival
-     - 539.8 ps
-     - 370.6 ps
+     - 542.0 ps
+     - 371.6 ps
      - none
 
 Both limits are missed on this layout, and the chip's skew budget must allow for the measured
@@ -126,7 +126,7 @@ bypasses the ``rst_n`` synchroniser, and ``scan_en`` is 1 during shift and opens
 
 Every chain stays in one clock domain, and no chain ends on a synchroniser's first stage. The
 sixteen SRAMs are black boxes to scan and are tested by the block's own memory BIST, started over
-AHB-Lite. On the handed-over layout (run ``top-r19``) each tile chain holds 2,276 or 2,277 flops,
+AHB-Lite. On the handed-over layout (run ``top-r22``) each tile chain holds 2,276 or 2,277 flops,
 chains 32 and 33 hold 927 flops each and chain 34 holds 91 flops. A shift through every chain of
 the layout's netlists passed there (83 of 83 checks).
 
@@ -140,7 +140,7 @@ each rail at 1.25 times full-load power, which is 2.4% at full load, 1.8% from t
 tile pins and the top's cells and 0.6% inside a tile. The supply is 0.7 V at the typical corner,
 0.63 V at SS and 0.77 V at FF.
 
-.. list-table:: Power at TT with extracted parasitics (run ``power-r8`` on ``top-r19``)
+.. list-table:: Power at TT with extracted parasitics (run ``power-r10`` on ``top-r22``)
    :header-rows: 1
 
    * - workload
@@ -149,7 +149,7 @@ tile pins and the top's cells and 0.6% inside a tile. The supply is 0.7 V at the
      - limit
    * - full load
      - every port one access a cycle, half reads, transposed-tile addresses, each SRAM at 3 mW
-     - 177.1 mW, with 48 mW of SRAM
+     - 177.2 mW, with 48 mW of SRAM
      - reference
    * - partial
      - two ports at full rate
