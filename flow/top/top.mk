@@ -247,6 +247,28 @@ top-eco-vt-final: top-clock-vt
 	  flow/top/gds.sh flow/top/tile_cells.py -- \
 	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 11_eco_vt $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
 
+
+# Not one of the flow's stages yet: the trunk nets into tiles 2 and 3 routed again along the
+# guides of TOP_CLOCK_ROUTE_GUIDES (flow/top/clock_route.tcl), on the last stage's routed and
+# extracted database, with TOP_CLOCK_ROUTE_END_ITER passes after the first; then the GDS. Those
+# nets reach the gates of tiles 2 and 3 some 24 ps after those of tiles 0 and 1 at SS, which sets
+# the flat insertion (runs/top-r23.rst). Not run through yet: the detailed route alone of an
+# incremental round takes about 40 minutes at 14 threads and 33 GB before its first pass ends.
+TOP_CLOCK_ROUTE_GUIDES ?= flow/top/clock_route.guides
+TOP_CLOCK_ROUTE_END_ITER ?= 4
+.PHONY: top-clock-route
+top-clock-route: top-eco-vt-final
+	$(TOP_STAMPED) $(TOP_BUILD)/12_clock_route.odb $(TOP_BUILD)/11_eco_vt.odb $(TOP_BUILD)/11_eco_vt.spef \
+	  $(TOP_CLOCK_ROUTE_GUIDES) $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
+	  flow/top/clock_route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
+	  TOP_CLOCK_ROUTE_GUIDES=$(TOP_CLOCK_ROUTE_GUIDES) TOP_DROUTE_END_ITER=$(TOP_CLOCK_ROUTE_END_ITER) \
+	  STAGE_INPUT=$(TOP_BUILD)/11_eco_vt.odb STAGE_OUTPUT=$(TOP_BUILD)/12_clock_route.odb \
+	  openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit -log $(TOP_BUILD)/12_clock_route.log \
+	  flow/top/clock_route.tcl
+	$(TOP_STAMPED) $(TOP_BUILD)/12_clock_route.gds $(TOP_BUILD)/12_clock_route.def $(TILE_VIEWS)/monrovia_tile.lef \
+	  $(TOP_TILE_GDS) flow/top/gds.sh flow/top/tile_cells.py -- \
+	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 12_clock_route $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
 # ECO on the routed database after the routing ECO (flow/top/eco_links.tcl): repeaters added on
 # the link chains whose tile input comes within TOP_LINK_MARGIN ps of missing setup at SS, or
 # that carry a pin over TOP_LINK_SLEW ps of slew, so that no segment runs longer than

@@ -7,13 +7,7 @@
 # flow/top/study/clock_offsets.py reads the console and picks the swaps.
 #   env TILE_VIEWS=views/monrovia_tile TOP_VT="RVT LVT" TOP_THREADS=8 STUDY_DB=<odb> STUDY_SPEF=<spef> \
 #     openroad -no_init -no_splash -threads 8 -exit flow/top/study/clock_pins.tcl > <console>
-source flow/top/corners.tcl
-top_open_corners $::env(STUDY_DB) 1
-top_read_slvt
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STUDY_SPEF)
-}
-set_propagated_clock [all_clocks]
+source flow/top/study/session.tcl
 set block [ord::get_db_block]
 
 # tile of a pin's name, or T for the top's own
