@@ -87,7 +87,7 @@ testbench run (named by its plusarg), a model or a flow run.
        pins and 25 ps inside a tile, with 44 ps of derate and 11 ps to spare. SRAM clocks are
        outside the skew figure and inside the insertion limit.
      - flat timing at SS (derated insertion and skew over every register of the eight tiles),
-       run ``levels-r11``, which misses both limits: insertion 629.1 ps against 595 ps and skew
+       run ``levels-r12``, which misses both limits: insertion 629.1 ps against 595 ps and skew
        149.3 ps against 100 ps
    * - 10
      - About 7,000 scan flops and 18,000 other cells need at least 4,150 um\ :sup:`2`, which puts
@@ -104,7 +104,7 @@ testbench run (named by its plusarg), a model or a flow run.
      - moderate
      - The wake flops that sample ``req_valid`` are clocked with the tile registers' latency.
      - ``+test=wake`` for function, top timing at SS after clock tree synthesis (run ``top-r1``)
-       and the sign-off of ``top-r22`` for the path
+       and the sign-off of ``top-r23`` for the path
    * - 12
      - The asynchronously asserted reset, used as a synchronous reset of core flops, can change
        the SRAM pins between edges and corrupt a word.

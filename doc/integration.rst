@@ -60,7 +60,7 @@ The setup uncertainty is 30 ps on ``clk`` and 40 ps on ``hclk``, and the hold un
 ``hclk`` only for the configuration fetch after ``rst_n``, and after an ``hresetn`` that meets a
 configuration value while the core takes it.
 
-The ``clk`` tree of the handed-over layout (run ``top-r22``, flat timing run ``levels-r11``) measures as
+The ``clk`` tree of the handed-over layout (run ``top-r23``, flat timing run ``levels-r12``) measures as
 follows. Insertion and skew are taken with 5% late and early derate over every register of the
 eight tiles, and the mean arrival is taken midway between early and late over the top's own
 registers.
@@ -126,7 +126,7 @@ bypasses the ``rst_n`` synchroniser, and ``scan_en`` is 1 during shift and opens
 
 Every chain stays in one clock domain, and no chain ends on a synchroniser's first stage. The
 sixteen SRAMs are black boxes to scan and are tested by the block's own memory BIST, started over
-AHB-Lite. On the handed-over layout (run ``top-r22``) each tile chain holds 2,276 or 2,277 flops,
+AHB-Lite. On the handed-over layout (run ``top-r23``) each tile chain holds 2,276 or 2,277 flops,
 chains 32 and 33 hold 927 flops each and chain 34 holds 91 flops. A shift through every chain of
 the layout's netlists passed there (83 of 83 checks).
 
@@ -140,7 +140,7 @@ each rail at 1.25 times full-load power, which is 2.4% at full load, 1.8% from t
 tile pins and the top's cells and 0.6% inside a tile. The supply is 0.7 V at the typical corner,
 0.63 V at SS and 0.77 V at FF.
 
-.. list-table:: Power at TT with extracted parasitics (run ``power-r10`` on ``top-r22``)
+.. list-table:: Power at TT with extracted parasitics (run ``power-r11`` on ``top-r23``)
    :header-rows: 1
 
    * - workload
@@ -149,15 +149,15 @@ tile pins and the top's cells and 0.6% inside a tile. The supply is 0.7 V at the
      - limit
    * - full load
      - every port one access a cycle, half reads, transposed-tile addresses, each SRAM at 3 mW
-     - 177.2 mW, with 48 mW of SRAM
+     - 177.5 mW, with 48 mW of SRAM
      - reference
    * - partial
      - two ports at full rate
-     - 58.6 mW (33.1%), with 12 mW of SRAM
+     - 58.7 mW (33.1%), with 12 mW of SRAM
      - standard-cell power at most 40% of full load
    * - idle
      - both clocks running, no requests, tiles asleep
-     - 7.3 mW (4.1%), no SRAM enabled
+     - 7.4 mW (4.1%), no SRAM enabled
      - standard-cell power at most 15% of full load, no SRAM enabled
 
 Timing views

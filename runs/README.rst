@@ -638,6 +638,33 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - full load 177.2 mW of standard cells; idle 4.1%, partial 33.1%
+   * - ``top-r23``
+     - top
+     - the ECO by threshold voltage with a 25 ps margin (``11_eco_vt``) on ``top-r22``'s ``10_clock_vt``; sign-off OPEN, 23 passed
+     - -6.4 at sign-off, 1 endpoint (+11.28 in the flow's timing)
+     - -6.4 at sign-off
+     - +3.2 at FF at sign-off
+     - n/a
+     - 179 (199 markers and 26 shorts in sign-off's ``routing``; wires of ``top-r21``)
+     - 348 cells to SLVT
+   * - ``levels-r12``
+     - both
+     - flat timing and SLVT share on the top's ``11_eco_vt`` of ``top-r23`` and the tile's ``7_eco`` of ``tile-r10``
+     - -86.8 at SS
+     - -14,505
+     - +8.1 at SS, -0.1 at FF
+     - n/a
+     - n/a
+     - insertion 629.1 ps, skew 149.3 ps; SLVT 9.88%
+   * - ``power-r11``
+     - both
+     - power of the three workloads on ``top-r23`` and ``tile-r10``, extracted, at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full load 177.5 mW of standard cells; idle 4.1%, partial 33.1%
 
 Records
 -------
@@ -735,3 +762,8 @@ Records
   ``top-r22``'s sign-off (``top-r22-signoff.txt``).
 - ``levels-r11.rst``: run ``levels-r11`` (flat timing on ``top-r22``).
 - ``power-r10.rst``: run ``power-r10`` (power on ``top-r22``).
+- ``top-r23.rst``: run ``top-r23``, the ECO by threshold voltage at a 25 ps margin, the top's
+  last stage, with its sign-off (``top-r23-signoff.txt``), and the clock of tiles 2 and 3 with
+  the stage written to route its trunk nets again.
+- ``levels-r12.rst``: run ``levels-r12`` (flat timing on ``top-r23``).
+- ``power-r11.rst``: run ``power-r11`` (power on ``top-r23``).

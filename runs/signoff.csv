@@ -18,8 +18,8 @@ monrovia,exceptions,28
 monrovia,hold_slack_ns,0.003233
 monrovia,max_delays_ns,12.786
 monrovia,period_ns,0.943
-monrovia,power_mw,214.182
-monrovia,setup_slack_ns,-0.012099
+monrovia,power_mw,214.425
+monrovia,setup_slack_ns,-0.006353
 monrovia,synth_cells,11438
 monrovia,timed_endpoints,53346
 monrovia,wire_length_um,3.03823e+06

@@ -1,6 +1,7 @@
 TOP_BUILD ?= build/monrovia
 # the top's last stage, which sign-off, flat timing, power and the scan and well checks read:
-# the ECO by threshold voltage on the routing ECO's second round since run top-r22
+# the ECO by threshold voltage on the routing ECO's second round since run top-r22 (the 25 ps
+# margin since top-r23)
 TOP_FINAL := 11_eco_vt
 # the released tile views, which make tile-release-check holds to the tile built here byte for byte
 TILE_VIEWS ?= views/monrovia_tile
@@ -224,9 +225,11 @@ top-eco-reroute: top-eco-route
 # gates of tiles 6 and 7, puts those tiles later at SS, the earliest tiles of the flat clock tree
 # and the capture side of the stage-3 links from tile 2, which missed setup by 19.4 ps on top-r21
 # (runs/top-r22.rst). Then the cells on the setup paths within TOP_FINAL_VT_MARGIN ps of missing
-# at SS take their SLVT twin (flow/top/eco_vt.tcl, as top-eco); then the GDS.
+# at SS take their SLVT twin (flow/top/eco_vt.tcl, as top-eco); then the GDS. Sign-off, with its
+# 5% derates, read -12.1 ps on paths that a 5 ps margin left alone; 25 ps swaps 348 cells and
+# leaves -6.4 ps on one path (runs/top-r23.rst).
 TOP_FINAL_CLOCK_VT ?= clock_trunk_2_6:L
-TOP_FINAL_VT_MARGIN ?= 5
+TOP_FINAL_VT_MARGIN ?= 25
 .PHONY: top-clock-vt top-eco-vt-final
 top-clock-vt: top-eco-reroute
 	$(TOP_STAMPED) $(TOP_BUILD)/10_clock_vt.odb $(TOP_BUILD)/9_eco_reroute.odb flow/top/clock_vt.tcl -- \

@@ -7,12 +7,13 @@ a tile (`monrovia_tile`: front end, reorder buffer, one node output of each stag
 and two bank controllers) placed eight times, and a top (`monrovia`) with the SRAMs, the AHB-Lite
 slave, counters, clock gates and memory BIST.
 
-![the top after its routing ECO: eight tiles in a row, the SRAM pairs and bank buses, the links in the channels and the north band; run top-r21, whose wires top-r22 keeps](runs/top-r21.png)
+![the top after its routing ECO: eight tiles in a row, the SRAM pairs and bank buses, the links in the channels and the north band; run top-r21, whose wires top-r23 keeps](runs/top-r21.png)
 
 The block is **not signed off**. The tile was built from a clean checkout with the flow's
-defaults (`tile-r10`); the top's layout is run `top-r22`, whose stages up to the routing ECO's
+defaults (`tile-r10`); the top's layout is run `top-r23`, whose stages up to the routing ECO's
 first round were built from a clean checkout (`top-r19`), with the second round (`top-r21`) and
-the last two stages run on them with the flow's defaults as they are now.
+the last two stages (`top-r22`, then `top-r23` for the last) run on them with the flow's defaults
+as they are now.
 
 - The tile (103.896 x 100.440 um, 27,570 cells synthesised, 40,173 routed) gives **SIGNOFF
   PASS** with all 26 items (`tile-r10`): setup +4.8 ps at an output (+11.4 ps inside) and hold
@@ -20,23 +21,22 @@ the last two stages run on them with the flow's defaults as they are now.
   VSS. Its LEF is byte for byte the released one in `views/monrovia_tile`, but its Liberty views
   are not those of `tile-r9`, which were released and which the top is built on, so
   `make tile-release-check` fails.
-- The top (`top-r22`, `11_eco_vt`) gives SIGNOFF FAIL with 22 items passed (`runs/top-r22.rst`).
-  Hold passes at SS and FF in every mode (+3.2 ps at FF). Setup misses by 12.1 ps at SS on 6
-  stage-3 link paths from tile 5 into tile 1. 119 pins miss the slew limit at SS, at link
-  repeater inputs. The routing ECO's two rounds (7 and 23 passes) leave 179 router violations at
-  the tiles' edges, which sign-off's `routing` counts as 199 markers and 26 shorts, 1 short in
-  `lvs` and 11 M6 bends in `drc`. Port skew misses at FF by 2.1 ps at port 3's reset
-  synchroniser. Static IR is 1.55% on VDD and 1.38% on VSS. Its `levels` group failed because
-  the tile's sign-off report predated a comment change in `rtl/spx_mbist.sv`, which the tile's
-  bench reads; the tile's sign-off run again on `tile-r10` passes with 27 items, and `levels`
-  alone then passes.
-- Flat timing across both levels (`levels-r11`) reads -99.3 ps of setup at SS, hold +1.6 ps at
-  FF, insertion 629.1 ps and skew 149.3 ps. Power of the three workloads (`power-r10`) passes
-  its ratios, scan shift passes every chain and `make wells-top` finds every n-well tied.
-- Against `top-r18`, the layout before `top-r19`: hold at sign-off, setup (-12.1 against -12.5
-  ps), flat setup and hold, flat skew (149.3 against 151.7 ps) and the `lvs` shorts (1) are no
-  worse. Flat insertion (629.1 against 611.3 ps), the router's violations (179 against 157) and
-  the slew pins at SS (119 against 107) are worse; `runs/top-r22.rst` says what limits each.
+- The top (`top-r23`, `11_eco_vt`) gives SIGNOFF OPEN: 23 groups pass and every failing item
+  stands on the pending list (`runs/top-r23.rst`). Hold passes at SS and FF in every mode (+3.2
+  ps at FF). Setup misses by 6.4 ps at SS on one return stage-1 link path from tile 4 into tile
+  0. 119 pins miss the slew limit at SS, at link repeater inputs. The routing ECO's two rounds (7 and 23 passes) leave 179
+  router violations at the tiles' edges, which sign-off's `routing` counts as 199 markers and 26
+  shorts, 1 short in `lvs` and 11 M6 bends in `drc`. Port skew misses at FF by 2.1 ps at port 3's
+  reset synchroniser. Static IR is 1.55% on VDD and 1.39% on VSS.
+- Flat timing across both levels (`levels-r12`) reads -86.8 ps of setup at SS, hold -0.1 ps at
+  FF on one port input into tile 2, insertion 629.1 ps and skew 149.3 ps. Power of the three
+  workloads (`power-r11`) passes its ratios, scan shift passes every chain and `make wells-top`
+  finds every n-well tied.
+- Against `top-r18`, the layout before `top-r19`: hold at sign-off, setup (-6.4 against -12.5
+  ps), flat setup (-86.8 against -99.8 ps) and hold (-0.1 against -2.3 ps), flat skew (149.3
+  against 151.7 ps) and the `lvs` shorts (1) are no worse. Flat insertion (629.1 against 611.3
+  ps), the router's violations (179 against 157) and the slew pins at SS (119 against 107) are
+  worse; `runs/top-r23.rst` says what limits each.
 
 Every miss stands in `signoff/pending` with its figure, the sign-off command's under the key of
 its item and those of the project's own scripts under keys without a colon. The figures below
@@ -59,20 +59,20 @@ failing test:
 | throughput, full load | at least 134 GB/s | 135.74 GB/s | bench `+test=workload` |
 | conflict-free read latency | at most 14 cycles | 13 | bench `+test=latency` |
 | core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +4.8 ps at sign-off, at an output | `tile-r10` |
-| | | top -12.1 ps at sign-off, on stage-3 links; flat -99.3 ps, on return stage-1 links | `top-r22`, `levels-r11` |
+| | | top -6.4 ps at sign-off, on a return stage-1 link; flat -86.8 ps, on return stage-1 links | `top-r23`, `levels-r12` |
 | placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top -19.1 ps (`top-r19`) | `tile-p2`, `top-r19` |
 | tile size | about 25,000 cells | 27,570 synthesised; 40,173 routed, 8,455 of them hold buffers | `tile-r10` |
 | top size of its own | about 15,000 cells | 11,462 synthesised, the 24 macros among them; 25,672 placed, 11,848 of them repeaters | `top-r19` |
 | tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r10` |
-| SLVT share, both levels | at most 25% | 9.79% of 348,413 cells (`top-r22` and `tile-r10`) | `levels-r11` |
+| SLVT share, both levels | at most 25% | 9.88% of 348,413 cells (`top-r23` and `tile-r10`) | `levels-r12` |
 | top global route | no overflow | 1,469 after repair | `top-r19` |
-| hold at SS and FF, every mode | slack at least 0 | tile +1.9 ps at FF at sign-off; top +3.2 ps at FF at sign-off; flat +8.1 ps at SS and +1.6 ps at FF | `tile-r10`, `top-r22`, `levels-r11` |
-| clock insertion from the `clk` pin | at most 595 ps, late-derated | 629.1 ps, flat at SS | `levels-r11` |
-| skew across all tiles | at most 100 ps | 149.3 ps at SS, 125.6 ps at FF; 52.0 ps nominal inside a tile (`tile-r3`) | `levels-r11` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.432% on VDD and 0.267% on VSS; top 1.55% on VDD and 1.38% on VSS at sign-off | `tile-r10`, `top-r22` |
-| idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.1% of 177.2 mW (`top-r22` and `tile-r10`) | `power-r10` |
-| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top 179 router violations (199 markers and 26 shorts in sign-off's `routing`), 1 short in `lvs`, `drc` fails on 11 M6 bends and finds no V4 spacing violation | `tile-r10`, `top-r22` |
-| scan shift, every chain | all chains shift | tile 4 chains: 13 of 13 pass (`make scan-shift-tile`, `tile-r10`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass (`make scan-shift-top`) | `tile-r10`, `top-r22` |
+| hold at SS and FF, every mode | slack at least 0 | tile +1.9 ps at FF at sign-off; top +3.2 ps at FF at sign-off; flat +8.1 ps at SS and -0.1 ps at FF | `tile-r10`, `top-r23`, `levels-r12` |
+| clock insertion from the `clk` pin | at most 595 ps, late-derated | 629.1 ps, flat at SS | `levels-r12` |
+| skew across all tiles | at most 100 ps | 149.3 ps at SS, 125.6 ps at FF; 52.0 ps nominal inside a tile (`tile-r3`) | `levels-r12` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.432% on VDD and 0.267% on VSS; top 1.55% on VDD and 1.39% on VSS at sign-off | `tile-r10`, `top-r23` |
+| idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.1% of 177.5 mW (`top-r23` and `tile-r10`) | `power-r11` |
+| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top 179 router violations (199 markers and 26 shorts in sign-off's `routing`), 1 short in `lvs`, `drc` fails on 11 M6 bends and finds no V4 spacing violation | `tile-r10`, `top-r23` |
+| scan shift, every chain | all chains shift | tile 4 chains: 13 of 13 pass (`make scan-shift-tile`, `tile-r10`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass (`make scan-shift-top`) | `tile-r10`, `top-r23` |
 
 ## Design review findings
 
@@ -88,7 +88,7 @@ Each finding of the design review and what now covers it:
 | 6 | `rst_n` between edges accepts a request | `+test=core_reset` | pass |
 | 7 | channel escape at 156% | top global route | channels 613 overflow after repair (`top-r5`; 1,379 on `top-g8`) |
 | 8 | north band too small, repeaters unbudgeted | top global route, placed cell count | band clear in `top-g8` at 64 um |
-| 9 | skew budget without OCV | flat timing at SS | 149.3 ps against 100 on the routed levels (`levels-r11`) |
+| 9 | skew budget without OCV | flat timing at SS | 149.3 ps against 100 on the routed levels (`levels-r12`) |
 | 10 | tile utilisation | tile placement | 54% placed, 66% routed |
 | 11 | wake flops clocked at the root | `+test=wake`, top timing after the tree | wake paths pass after the tree (`top-r1`) |
 | 12 | asynchronous reset into core flops | `+test=core_reset`, sign-off crossings | pass |
@@ -97,25 +97,29 @@ Each finding of the design review and what now covers it:
 
 ## Open items and known weaknesses
 
-- The top's open items on `top-r22` stand in `signoff/pending` one row per failing item. The
+- The top's open items on `top-r23` stand in `signoff/pending` one row per failing item. The
   router's 179 remaining violations there, the `lvs` short and the `drc` markers all sit at a
   tile's east or west edge or over the tiles, where the top's wires reach the tile's edge pins.
-  The slew misses sit at link repeater inputs, and the setup miss on 6 stage-3 link paths from
-  tile 5 into tile 1, through link repeaters that the last ECO left in RVT: it swaps the cells
-  of paths within 5 ps of missing in the flow's own timing, which reads those paths at 5 ps or
-  more. With a 25 ps margin (348 cells to SLVT, run `top-r22c`, a study on the same
-  database, not the flow's default) sign-off's `slack` group alone read -6.4 ps on one return
-  stage-1 link from tile 4 into tile 0.
-- Three figures of `top-r22` are worse than those of `top-r18`, the layout before `top-r19`:
+  The slew misses sit at link repeater inputs, and the setup miss on one return stage-1 link path
+  from tile 4 into tile 0: the last ECO swaps the cells of paths within 25 ps of missing in the
+  flow's own timing, which reads +11.3 ps or more on every path after it, where sign-off, with its
+  5% derates, reads -6.4 ps on this one. Where the two timings part on it was not read.
+- Three figures of `top-r23` are worse than those of `top-r18`, the layout before `top-r19`:
   flat insertion (629.1 against 611.3 ps), router violations (179 against 157) and slew pins at
-  SS (119 against 107). Insertion is set by tile 2's clock pin, which the routing ECO's first
-  round moved later and which no flavour swap reaches; the violations by the second round's end
-  before DRT-1231; the slew pins by tile outputs driving long links.
+  SS (119 against 107). Insertion is set by the clock pins of tiles 2 and 3, some 24 ps after
+  those of tiles 0 and 1 at SS: two trunk nets, `clock_trunk_1_0_out` towards `clock_trunk_2_2`
+  and `clock_trunk_2_2_out` to the gates of tiles 2 and 3, drop from M6 to M4 and back about
+  ten times each where their rows are crowded (61 vias against 27 on the twin net of tiles 0 and
+  1; `runs/top-r23.rst`). `make top-clock-route` routes those two nets again along guides of
+  their own (`flow/top/clock_route.guides`); it is written and was seen to set the guides and to
+  stop on bad guide files, but has not run through its detailed route, so no figure of it
+  exists. The violations are set by the second round's end before DRT-1231, the slew pins by
+  tile outputs driving long links.
 - The `lvs` item counts as taps only the tap cells that the top places itself
   (`TAPCELL_ASAP7_75t_R`), so it reports every row inside the eight tiles, which the tiles'
-  own `TAPCELL_ASAP7_75t_L` tie, as untied (1,472 n-wells on `top-r22`). This stands in
+  own `TAPCELL_ASAP7_75t_L` tie, as untied (1,472 n-wells on `top-r23`). This stands in
   `signoff/pending` as a `tool:` row. `make wells-top` stands in for it: every n-well of the
-  merged GDS must touch a tap cell's n-well (0 of 4,353 untied on `top-r22`), and
+  merged GDS must touch a tap cell's n-well (0 of 4,353 untied on `top-r23`), and
   `make wells-top-bad` shows it failing once the tiles' taps are cleared (1,496 untied).
 - The top's detailed route ends after its first pass and the routing ECO (`make top-eco-route`,
   `8_eco_route`) routes again every net that it left a violation on, over 7
@@ -128,10 +132,11 @@ Each finding of the design review and what now covers it:
   the pin's cell, and no cell stands within 2 um of a tile, so for a tile pin it changes nothing
   and starts the whole detailed route again. The top's last two stages (`make top-eco-vt-final`,
   `10_clock_vt` and `11_eco_vt`) change cell flavours only, no wire.
-- 103 of the 117 pins over the slew limit in the flow's timing of `top-r19` are link repeater
-  inputs driven straight from a tile output, which no flavour swap at the top reaches. The second
-  round swaps the other drivers to SLVT; sign-off counts 119 pins at SS on `top-r22`. A buffer at
-  each tile output would sit at the tiles' edges, where the router's violations are.
+- 106 of the 112 pins over the slew limit in the flow's timing of `top-r23` are link repeater
+  inputs driven straight from a tile output, 140 to 190 um away, which no flavour swap at the
+  top reaches (`flow/top/study/slew_drivers.tcl`); the other 6 are driven by SLVT link
+  repeaters. Sign-off counts 119 pins at SS. A buffer at each tile output would sit at the
+  tiles' edges, where the router's violations are.
 - The routing ECO's slew and setup repair (`TOP_ECO_REPAIR=1`) time every net that they change
   without wire, since its SPEF is gone and placement estimates beside the SPEF stopped the first
   `insert_buffer` (EST-0104). On `top-r10` that repair put 348 buffers on the links and setup read
@@ -146,11 +151,12 @@ Each finding of the design review and what now covers it:
   `8867a8f`, on the layout of `tile-r7`, where its detailed route stopped on a pin without access
   (`runs/tile-r8.rst`).
 - The clock: the latest register of every tile is a return stage-1 link register, about 125 ps
-  after the tile's earliest at SS (`levels-r11`), and tiles 2 and 3 sit about 30 ps after tiles 6
-  and 7 on the top's trunk (`top-r22`). `TILE_CLOCK_BALANCE=1` balanced the tile's registers by clock
-  gate to 21.5 ps at SS on the tree alone (`runs/tile-clock-trials.rst`), but has not been
-  through a route, and the tile's ECO gives 13 clock gates SLVT twins, which brings their
-  registers 11 ps earlier.
+  after the tile's earliest at SS (`levels-r12`), and tile 2's clock pin sits 24 ps after tile
+  0's and 31 ps after tile 6's at SS
+  (`flow/top/study/trunk_arrivals.tcl` on `top-r23`). `TILE_CLOCK_BALANCE=1` balanced the tile's
+  registers by clock gate to 21.5 ps at SS on the tree alone (`runs/tile-clock-trials.rst`), but
+  has not been through a route, and the tile's ECO gives 13 clock gates SLVT twins, which brings
+  their registers 11 ps earlier.
 - A `BIST_CTRL` write whose data phase falls in the first cycle after `hresetn`, while the
   `BIST_*` fields still read their reset values, is held and starts a March of its own once the
   running one has ended (the specification, section Memory BIST); bench `+test=bist_hresetn`
@@ -225,12 +231,13 @@ its synthesised netlist), and the four-state reset test with its bad input.
 (`make tile-release-check`), its sign-off and scan shift, then the top on those released views to
 its last stage `11_eco_vt`, its sign-off, and the project's own checks (four-state test, scan
 shift, n-well ties, flat timing, SLVT share and power). The flow's defaults are the settings of
-run `top-r22`: the top's detailed route ends after its first pass, the routing ECO's first round
+run `top-r23`: the top's detailed route ends after its first pass, the routing ECO's first round
 runs 7 passes and its second 23, all on 14 threads, and then `clock_trunk_2_6` takes LVT and the
-cells within 5 ps of missing setup take SLVT. On this machine (15 cores) the tile took about
+cells within 25 ps of missing setup take SLVT. On this machine (15 cores) the tile took about
 three hours beside the top (`tile-r10`), the top about three hours to `7_eco`, 2 hours 49 minutes
 for the routing ECO's first round (`top-r19`), 3 hours 58 minutes for its second (`top-r21`) and
-11 minutes for the last two stages, and the top's sign-off 2 hours 37 minutes (`top-r22`).
+11 minutes for the last two stages (`top-r22`), 11 minutes for the last alone and the top's
+sign-off 2 hours 58 minutes (`top-r23`).
 
 Other targets: `make model` (Murphi, outside CI), `make tile-place`, `make tile-abstract` (views
 of the placed tile), `make tile-finish tile-views` (the routed tile and its views), `make tile-eco`
@@ -242,7 +249,8 @@ released views, their comparison with a rebuilt tile, and that comparison failin
 ECO by threshold voltage, `7_eco`), `make top-eco-route` (the routing ECO, `8_eco_route`),
 `make top-eco-reroute` (its second round, `9_eco_reroute`), `make top-clock-vt top-eco-vt-final`
 (the clock cells' and the setup paths' flavours, `10_clock_vt` and `11_eco_vt`, the top's last stage),
-`make top-eco-links` (not in the flow), `make top-picture-route` (the layout picture),
+`make top-clock-route` (two trunk nets routed again along guides of their own, `12_clock_route`,
+not in the flow and not yet run through), `make top-eco-links` (not in the flow), `make top-picture-route` (the layout picture),
 `make scan-shift-tile scan-shift-top`, `make levels-flat-ss levels-flat-ff levels-slvt` (flat
 timing and the SLVT share of both levels), `make power-workloads` (power of the three workloads)
 and `make wells-top wells-top-bad` (the top's n-well ties). The top's clock tree is the
