@@ -220,8 +220,8 @@ The test command, which CI runs:
 
     make ci
 
-It passed (`ci: 9 passed, 0 failed`) in 13 minutes 30 seconds on a fresh clone of commit
-`e3775a9` with an empty HOME, with nothing else running. It runs the sign-off command's lock, design,
+It passed (`ci: 9 passed, 0 failed`) in 13 minutes on a fresh clone of commit `4c0da05`
+with an empty HOME, beside a second such trial of the commit before it. It runs the sign-off command's lock, design,
 bench and mutation checks on both levels and its line and branch coverage of the RTL, the tile's flow through global placement with
 its constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on
 its synthesised netlist), and the four-state reset test with its bad input.
