@@ -30,9 +30,10 @@ ci-tests: fourstate fourstate-bad
 lock:
 	$(SIGNOFF) lock
 
-# the top's coverage run reads every RTL file, the tile's included
+# the top's coverage run reads every RTL file, the tile's included; its faults check plants two
+# faults in copies of the project that the four-state test must catch
 bench:
-	$(SIGNOFF) run signoff/monrovia.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-monrovia
+	$(SIGNOFF) run signoff/monrovia.toml --only lock,design,bench,coverage,faults -j $(THREADS) --out $(BUILD)/signoff/ci-monrovia
 	$(SIGNOFF) run signoff/monrovia_tile.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-monrovia_tile
 
 mutants:

@@ -693,3 +693,19 @@ sources.VSS = [
     ["M9", 922.000, 175.000],
     ["M9", 922.000, 181.000],
 ]
+
+# Faults of this project, each planted in a copy of it, that the four-state test must catch. The
+# bench runs in Verilator, a two-state simulator that reads an undriven net as 0, so the first
+# fails no bench run (all 12 passed on a copy with it planted); the second also fails the
+# bench's run test=ahb.
+[[fault]]
+name = "straight_route_cross_undriven"
+patch = "tests/cases/fourstate_straight_route_cross.patch"
+command = "make fourstate"
+says = "FAIL reads_returned port"
+
+[[fault]]
+name = "snap_valid_unreset"
+patch = "tests/cases/fourstate_snap_valid_reset.patch"
+command = "make fourstate"
+says = "FAIL status_read"

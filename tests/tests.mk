@@ -3,26 +3,40 @@ SCAN_DB ?= $(BUILD)/monrovia_tile/$(TILE_FINAL).odb
 SCAN_TOP_DB ?= $(BUILD)/monrovia/$(TOP_FINAL).odb
 SCAN_WAIT ?= 0
 
-.PHONY: fourstate fourstate-bad scan-shift-tile scan-shift-bad scan-shift-top scan-shift-top-bad
+.PHONY: fourstate fourstate-bad fourstate-bad-snap-valid fourstate-bad-route-cross scan-shift-tile scan-shift-bad scan-shift-top scan-shift-top-bad
 
 fourstate:
 	tests/fourstate/run.sh rtl $(TESTS_BUILD)/fourstate
 
+# two bad inputs, each a one-line fault in a copy of the RTL, must each fail the test
+fourstate-bad: fourstate-bad-snap-valid fourstate-bad-route-cross
+
 # SNAP_VALID without its reset must read unknown in STATUS
-fourstate-bad:
-	rm -rf $(TESTS_BUILD)/fourstate_bad
-	mkdir -p $(TESTS_BUILD)/fourstate_bad
-	cp -r rtl $(TESTS_BUILD)/fourstate_bad/rtl
-	patch -d $(TESTS_BUILD)/fourstate_bad -p1 < tests/cases/fourstate_snap_valid_reset.patch
-	if tests/fourstate/run.sh $(TESTS_BUILD)/fourstate_bad/rtl $(TESTS_BUILD)/fourstate_bad/run \
-	  > $(TESTS_BUILD)/fourstate_bad/console.log; then \
-	  cat $(TESTS_BUILD)/fourstate_bad/console.log; \
-	  echo "fourstate passed with the reset of snap_valid_q removed"; exit 1; \
+fourstate-bad-snap-valid: BAD_WORK = $(TESTS_BUILD)/fourstate_bad
+fourstate-bad-snap-valid: BAD_PATCH = tests/cases/fourstate_snap_valid_reset.patch
+fourstate-bad-snap-valid: BAD_FAULT = the reset of snap_valid_q removed
+fourstate-bad-snap-valid: BAD_SAYS = ^FAIL status_read .* bits 5:0 [01]{4}x[01]$$
+
+# return stage 3's straight route bit left undriven: Verilator reads such a net as 0, so the
+# bench cannot see it, while here it reads unknown and the ports stop taking and returning reads
+fourstate-bad-route-cross: BAD_WORK = $(TESTS_BUILD)/fourstate_bad_route
+fourstate-bad-route-cross: BAD_PATCH = tests/cases/fourstate_straight_route_cross.patch
+fourstate-bad-route-cross: BAD_FAULT = straight_route_cross of return stage 3 undriven
+fourstate-bad-route-cross: BAD_SAYS = ^FAIL reads_returned port [0-7] [0-9]+ of
+
+fourstate-bad-snap-valid fourstate-bad-route-cross:
+	rm -rf $(BAD_WORK)
+	mkdir -p $(BAD_WORK)
+	cp -r rtl $(BAD_WORK)/rtl
+	patch -d $(BAD_WORK) -p1 < $(BAD_PATCH)
+	if tests/fourstate/run.sh $(BAD_WORK)/rtl $(BAD_WORK)/run > $(BAD_WORK)/console.log; then \
+	  cat $(BAD_WORK)/console.log; \
+	  echo "fourstate passed with $(BAD_FAULT)"; exit 1; \
 	fi
-	cat $(TESTS_BUILD)/fourstate_bad/console.log
-	grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $(TESTS_BUILD)/fourstate_bad/console.log
-	grep -qE "^FAIL status_read .* bits 5:0 [01]{4}x[01]$$" $(TESTS_BUILD)/fourstate_bad/console.log
-	@echo "fourstate failed on an unknown SNAP_VALID, as it must"
+	cat $(BAD_WORK)/console.log
+	grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $(BAD_WORK)/console.log
+	grep -qE "$(BAD_SAYS)" $(BAD_WORK)/console.log
+	@echo "fourstate failed with $(BAD_FAULT), as it must"
 
 # SCAN_WAIT=1800 waits for a tile run that is still routing
 scan-shift-tile:
