@@ -665,6 +665,15 @@ Figures come from the logs named in each record.
      - n/a
      - n/a
      - full load 177.5 mW of standard cells; idle 4.1%, partial 33.1%
+   * - ``tile-r11``
+     - tile
+     - the tile of ``tile-r10`` rebuilt from a clean checkout on a new machine, to ``7_eco`` and its views; sign-off PASS; its Liberty views differ from the released ones
+     - +8.04 at ``7_eco``, extracted (+4.0 at sign-off, at an output)
+     - n/a
+     - +2.09 at FF (sign-off)
+     - n/a
+     - 0 after 7 passes
+     - 103.896 x 100.440 um, 40,173 cells
 
 Records
 -------
@@ -767,3 +776,5 @@ Records
   the stage written to route its trunk nets again.
 - ``levels-r12.rst``: run ``levels-r12`` (flat timing on ``top-r23``).
 - ``power-r11.rst``: run ``power-r11`` (power on ``top-r23``).
+- ``tile-r11.rst``: run ``tile-r11``, the tile rebuilt from a clean checkout again, its sign-off
+  and release check.

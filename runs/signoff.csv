@@ -39,10 +39,10 @@ monrovia_tile,core_area_um2,9893.87
 monrovia_tile,die_area_um2,10435.3
 monrovia_tile,excepted_endpoints,0
 monrovia_tile,exceptions,2
-monrovia_tile,hold_slack_ns,0.001889
+monrovia_tile,hold_slack_ns,0.00209
 monrovia_tile,period_ns,0.943
-monrovia_tile,power_mw,14.6097
-monrovia_tile,setup_slack_ns,0.00477
+monrovia_tile,power_mw,14.6043
+monrovia_tile,setup_slack_ns,0.003999
 monrovia_tile,synth_cells,27570
 monrovia_tile,timed_endpoints,39208
-monrovia_tile,wire_length_um,247320
+monrovia_tile,wire_length_um,247406

@@ -29,6 +29,7 @@
 # put 2,317 buffers on them; with three rounds its 4,634 new nets kept the global route in maze
 # routing for over half an hour, and it was stopped.
 source flow/top/corners.tcl
+source flow/top/eco_common.tcl
 top_open_corners $::env(STAGE_INPUT) 1
 top_read_slvt
 set block [ord::get_db_block]
@@ -427,36 +428,4 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental -resistance_aware -allow_congestion \
     -congestion_iterations $::env(TOP_LINK_GRT_ITERATIONS)
 }
-check_antennas
-
-# fill again, in every flavour that the rows hold
-set fillers {}
-foreach flavour [concat $::env(TOP_VT) SLVT] {
-  set tag [asap7_tag $flavour]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Written before extraction, which drops the router's patches from the database.
-set final [file rootname $::env(STAGE_OUTPUT)]
-write_db $::env(STAGE_OUTPUT)
-write_def $final.def
-set filler_masters {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match FILLER* [$master getName]]} {
-      lappend filler_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $filler_masters $final.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_platform/rcx_patterns.rules
-write_spef $final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $final.spef
-}
-top_figures "eco-links: extracted"
+top_eco_finish eco-links

@@ -8,6 +8,7 @@
 #   incremental global and detailed route.
 # Changed nets are timed without wire until the layout is extracted again at the end.
 source flow/top/corners.tcl
+source flow/top/eco_common.tcl
 top_open_corners $::env(STAGE_INPUT) 1
 top_read_slvt
 set block [ord::get_db_block]
@@ -105,6 +106,56 @@ if {$::env(TOP_ECO_SLEW_VT) ne ""} {
     incr swapped
   }
   puts "eco-route: $over pins over their slew limit, $swapped of their [dict size $drivers] drivers to $::env(TOP_ECO_SLEW_VT)"
+}
+
+# --- slew at the tiles' outputs --------------------------------------------------------------
+# Most pins over their slew limit are link repeater inputs driven straight from a tile output
+# 140 to 190 um away, whose driver inside the tile no swap at the top reaches. Each such pin
+# takes a TOP_ECO_SLEW_BUFFER halfway along the link's planned route (flow/top/links.tcl): out
+# of the tile into the middle of its 12 um channel, along the channel to the load's height and
+# across to the load. Halfway on the straight line between the pins put 41 of 110 such buffers
+# over a tile on the layout of run top-r24. Empty leaves them.
+if {$::env(TOP_ECO_SLEW_BUFFER) ne ""} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set split 0
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set driver [sta::sta_to_db_pin $drivers]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "monrovia_tile"} continue
+    set from [$driver getBBox]
+    set to [[sta::sta_to_db_pin $pin] getBBox]
+    set tile [[$driver getInst] getBBox]
+    set x0 [expr {([$from xMin] + [$from xMax]) / 2.0 / $dbu}]
+    set y0 [expr {([$from yMin] + [$from yMax]) / 2.0 / $dbu}]
+    set x1 [expr {([$to xMin] + [$to xMax]) / 2.0 / $dbu}]
+    set y1 [expr {([$to yMin] + [$to yMax]) / 2.0 / $dbu}]
+    if {2 * $x0 > ([$tile xMin] + [$tile xMax]) / double($dbu)} {
+      set channel [expr {[$tile xMax] / double($dbu) + 6.0}]
+    } else {
+      set channel [expr {[$tile xMin] / double($dbu) - 6.0}]
+    }
+    set out [expr {abs($channel - $x0)}]
+    set along [expr {abs($y1 - $y0)}]
+    set across [expr {abs($x1 - $channel)}]
+    set half [expr {($out + $along + $across) / 2.0}]
+    if {$half <= $out + $along} {
+      set x $channel
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * max($half - $out, 0.0)}]
+    } else {
+      set x [expr {$channel + ($x1 > $channel ? 1 : -1) * ($half - $out - $along)}]
+      set y $y1
+    }
+    incr split
+    insert_buffer -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name slew_split_$split -net_name slew_split_${split}_net
+  }
+  puts "eco-route: $split tile outputs over the slew limit split by a $::env(TOP_ECO_SLEW_BUFFER)"
 }
 
 # --- port reset synchronisers -------------------------------------------------------------
@@ -305,13 +356,18 @@ proc bin_boxes {boxes} {
   }
 }
 bin_boxes $changed
+# The clock trunk's nets (dont_touch) keep their wires unless the router's report names them:
+# routed again near the first round's new cells on run top-r19, they put tile 2's clock 9 ps
+# later at SS (runs/top-r23.rst).
 set nearby 0
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} continue
   if {![near_changed [$inst getBBox]]} continue
   incr nearby
   foreach iterm [$inst getITerms] {
-    add_net [$iterm getNet]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} continue
+    add_net $net
   }
 }
 set by_cells [dict size $reroute]
@@ -354,71 +410,9 @@ global_connect
 global_route -end_incremental -verbose -resistance_aware -allow_congestion \
   -congestion_iterations $::env(TOP_GRT_ITERATIONS)
 
-# A pin left without access stops the router (DRT-1231): the nets of its cell and of the cells
-# within 2 um of it are then routed again too, at most three times.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set drc_report [file rootname $::env(STAGE_OUTPUT)].drc.rpt
-set passes {}
-if {$::env(TOP_DROUTE_END_ITER) ne ""} {
-  set passes [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
+set round [file rootname $::env(STAGE_OUTPUT)]
+foreach folder [glob -nocomplain $round.route*] {
+  file delete -force $folder
 }
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -verbose 1 -output_drc $drc_report -drc_report_iter_step 1 \
-    {*}$passes} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-    error "eco-route: detailed route: $message"
-  }
-  set cell [[sta::sta_to_db_pin [get_pins $pin]] getInst]
-  bin_boxes [list [$cell getBBox]]
-  set reroute [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match CORE* [[$inst getMaster] getType]] && [near_changed [$inst getBBox]]} {
-      foreach iterm [$inst getITerms] {
-        add_net [$iterm getNet]
-      }
-    }
-  }
-  global_route -start_incremental
-  puts "eco-route: no access at $pin, [dict size $reroute] nets around it routed again"
-  dict for {name net} $reroute {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental -resistance_aware -allow_congestion \
-    -congestion_iterations $::env(TOP_GRT_ITERATIONS)
-}
-check_antennas
-
-# fill again, in every flavour that the rows hold
-set fillers {}
-foreach flavour [concat $::env(TOP_VT) SLVT] {
-  set tag [asap7_tag $flavour]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Written before extraction, which drops the router's patches from the database.
-set final [file rootname $::env(STAGE_OUTPUT)]
-write_db $::env(STAGE_OUTPUT)
-write_def $final.def
-set filler_masters {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match FILLER* [$master getName]]} {
-      lappend filler_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $filler_masters $final.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_platform/rcx_patterns.rules
-write_spef $final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $final.spef
-}
-top_figures "eco-route: extracted"
+top_eco_detailed_route eco-route $round.route1 $::env(TOP_DROUTE_END_ITER)
+top_eco_finish eco-route

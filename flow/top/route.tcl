@@ -3,6 +3,12 @@ top_open_corners $::env(STAGE_INPUT) 1
 set block [ord::get_db_block]
 read_guides [file rootname $::env(STAGE_INPUT)].guide
 
+# The global route sends two trunk nets to the gates of tiles 2 and 3 through M6 rows crowded
+# with supply pads and local nets, where the detailed route drops them to M4 and back some ten
+# times each; they take guides of their own (runs/top-r23.rst).
+source flow/top/clock_guides.tcl
+top_clock_guides $::env(TOP_CLOCK_ROUTE_GUIDES) route
+
 # TOP_DROUTE_END_ITER is the index of the router's last pass (0 for the first alone). The first
 # detailed route of the top (run top-r2, unbounded) ended its first pass with 28,685 violations
 # after 83 minutes at 8 threads and needed about as long for the second; a bounded run writes a

@@ -119,10 +119,13 @@ top-groute: top-cts
 	  $(TOP_LATE_TCL) $(TOP_SDC) -- \
 	  $(call TOP_ROUTER,4_cts.odb,5_1_grt.odb,global_route.tcl)
 
+# guides of the trunk nets to the gates of tiles 2 and 3 (flow/top/clock_guides.tcl)
+TOP_CLOCK_ROUTE_GUIDES ?= flow/top/clock_route.guides
 top-route: top-groute
 	$(TOP_STAMPED) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.guide \
-	  $(TOP_TILE_VIEWS) flow/top/route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
-	  $(call TOP_DROUTER,5_1_grt.odb,5_2_route.odb,route.tcl)
+	  $(TOP_TILE_VIEWS) $(TOP_CLOCK_ROUTE_GUIDES) flow/top/clock_guides.tcl flow/top/route.tcl $(TOP_LATE_TCL) \
+	  $(TOP_SDC) -- \
+	  env TOP_CLOCK_ROUTE_GUIDES=$(TOP_CLOCK_ROUTE_GUIDES) $(call TOP_DROUTER,5_1_grt.odb,5_2_route.odb,route.tcl)
 
 top-finish: top-route
 	$(TOP_STAMPED) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_2_route.odb $(TOP_TILE_VIEWS) flow/top/finish.tcl \
@@ -171,6 +174,8 @@ TOP_ECO_SLEW_MARGIN ?= 10
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_SETUP_PASSES ?= 20
 TOP_ECO_HOLD_MARGIN ?= 2
+# the buffer halfway along each tile output that breaks the slew limit (flow/top/eco_route.tcl)
+TOP_ECO_SLEW_BUFFER ?= $(TOP_REPEATER)
 # passes of the routing ECO's detailed route after its first
 TOP_ECO_ROUTE_END_ITER ?= 6
 TOP_ECO_THREADS ?= $(TOP_ROUTE_THREADS)
@@ -178,15 +183,17 @@ TOP_ECO_THREADS ?= $(TOP_ROUTE_THREADS)
 # report of the nets to route again, $(4) the round's settings
 TOP_ECO_ROUTER = $(TOP_STAMPED) $(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef \
   $(3) $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
-  flow/top/eco_route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+  flow/top/eco_route.sh flow/top/eco_route.tcl flow/top/eco_resume.tcl flow/top/eco_common.tcl $(TOP_LATE_TCL) \
+  $(TOP_SDC) -- \
   $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
   $(4) TOP_ECO_DRC=$(3) STAGE_INPUT=$(TOP_BUILD)/$(2).odb STAGE_OUTPUT=$(TOP_BUILD)/$(1).odb \
-  openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit -log $(TOP_BUILD)/$(1).log flow/top/eco_route.tcl
+  flow/top/eco_route.sh $(TOP_ECO_THREADS) $(TOP_BUILD)/$(1)
 .PHONY: top-eco-route
 top-eco-route: top-eco
 	$(call TOP_ECO_ROUTER,8_eco_route,7_eco,$(TOP_BUILD)/5_2_route.drc.rpt,\
 	  TOP_ECO_SYNC=1 TOP_ECO_SYNC_BUFFER=$(TOP_ECO_SYNC_BUFFER) TOP_ECO_SYNC_CHAIN="$(TOP_ECO_SYNC_CHAIN)" \
-	  TOP_ECO_CLOCK_VT="$(TOP_ECO_CLOCK_VT)" TOP_ECO_SLEW_VT= TOP_ECO_HOLD_BUFFER= TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	  TOP_ECO_CLOCK_VT="$(TOP_ECO_CLOCK_VT)" TOP_ECO_SLEW_VT= TOP_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
+	  TOP_ECO_HOLD_BUFFER= TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  TOP_ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_DROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
@@ -198,21 +205,22 @@ top-eco-route: top-eco
 # extracted database: clock gates and the drivers of pins over their slew limit take another
 # flavour, hold is repaired on extracted wires, and the nets that the first round left with a
 # violation are routed again, with TOP_REROUTE_END_ITER passes after the first; then the GDS.
-# The gates of tiles 4 to 7 in LVT put those tiles about 12 ps later at SS. On top-r19's routed
-# layout the stage-3 links into them missed setup by up to 9.2 ps, with 9 to 73 ps to spare in
-# the links back (runs/top-r20.rst). The round ends after its 23rd pass: on top-r20 the 24th
-# stopped with DRT-1231 at a tile pin (gen_tile[5].tile/s3_out_flit[153]) that had an access point
-# at the start and no violation near it, where the script's answer finds no cell to route again.
-TOP_REROUTE_CLOCK_VT ?= gen_tile_gate[4].tile_gate.gate:L gen_tile_gate[5].tile_gate.gate:L \
-  gen_tile_gate[6].tile_gate.gate:L gen_tile_gate[7].tile_gate.gate:L
+# TOP_REROUTE_CLOCK_VT names clock cells that take another flavour, to move tiles' clock pins;
+# none does since run top-r24, whose trunk nets to tiles 2 and 3 take their own guides: on its
+# first round no swap of a trunk buffer or tile gate left better setup between tiles than none
+# (flow/top/study/clock_offsets.py, runs/top-r24.rst). The round runs 41 passes, as the single
+# round of run top-r18 did; a pass that stops on a pin without access point is taken up from the
+# last snapshot (flow/top/eco_route.sh).
+TOP_REROUTE_CLOCK_VT ?=
 TOP_REROUTE_SLEW_VT ?= SL
 TOP_REROUTE_HOLD_MARGIN ?= 5
 TOP_REROUTE_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-TOP_REROUTE_END_ITER ?= 22
+TOP_REROUTE_END_ITER ?= 40
 .PHONY: top-eco-reroute
 top-eco-reroute: top-eco-route
 	$(call TOP_ECO_ROUTER,9_eco_reroute,8_eco_route,$(TOP_BUILD)/8_eco_route.drc.rpt,\
 	  TOP_ECO_SYNC=0 TOP_ECO_CLOCK_VT="$(TOP_REROUTE_CLOCK_VT)" TOP_ECO_SLEW_VT=$(TOP_REROUTE_SLEW_VT) \
+	  TOP_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	  TOP_ECO_HOLD_BUFFER=$(TOP_REROUTE_HOLD_BUFFER) TOP_ECO_REPAIR=0 \
 	  TOP_ECO_HOLD_MARGIN=$(TOP_REROUTE_HOLD_MARGIN) TOP_DROUTE_END_ITER=$(TOP_REROUTE_END_ITER))
 	$(TOP_STAMPED) $(TOP_BUILD)/9_eco_reroute.gds $(TOP_BUILD)/9_eco_reroute.def $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS) \
@@ -221,14 +229,11 @@ top-eco-reroute: top-eco-route
 
 # The top's last stages, on the second round's routed and extracted database; no wire changes.
 # First the clock cells of TOP_FINAL_CLOCK_VT take another flavour (flow/top/clock_vt.tcl),
-# which keeps the input's parasitics. clock_trunk_2_6 in LVT, the buffer that drives only the
-# gates of tiles 6 and 7, puts those tiles later at SS, the earliest tiles of the flat clock tree
-# and the capture side of the stage-3 links from tile 2, which missed setup by 19.4 ps on top-r21
-# (runs/top-r22.rst). Then the cells on the setup paths within TOP_FINAL_VT_MARGIN ps of missing
-# at SS take their SLVT twin (flow/top/eco_vt.tcl, as top-eco); then the GDS. Sign-off, with its
-# 5% derates, read -12.1 ps on paths that a 5 ps margin left alone; 25 ps swaps 348 cells and
-# leaves -6.4 ps on one path (runs/top-r23.rst).
-TOP_FINAL_CLOCK_VT ?= clock_trunk_2_6:L
+# which keeps the input's parasitics; none does since run top-r24. Then the cells on the setup
+# paths within TOP_FINAL_VT_MARGIN ps of missing at SS take their SLVT twin (flow/top/eco_vt.tcl,
+# as top-eco); then the GDS. Sign-off, with its 5% derates, read -12.1 ps on paths that a 5 ps
+# margin left alone; 25 ps swapped 348 cells and left -6.4 ps on one path (runs/top-r23.rst).
+TOP_FINAL_CLOCK_VT ?=
 TOP_FINAL_VT_MARGIN ?= 25
 .PHONY: top-clock-vt top-eco-vt-final
 top-clock-vt: top-eco-reroute
@@ -257,13 +262,12 @@ top-eco-vt-final: top-clock-vt
 # nets reach the gates of tiles 2 and 3 some 24 ps after those of tiles 0 and 1 at SS, which sets
 # the flat insertion (runs/top-r23.rst). Not run through yet: the detailed route alone of an
 # incremental round takes about 40 minutes at 14 threads and 33 GB before its first pass ends.
-TOP_CLOCK_ROUTE_GUIDES ?= flow/top/clock_route.guides
 TOP_CLOCK_ROUTE_END_ITER ?= 4
 .PHONY: top-clock-route
 top-clock-route: top-eco-vt-final
 	$(TOP_STAMPED) $(TOP_BUILD)/12_clock_route.odb $(TOP_BUILD)/11_eco_vt.odb $(TOP_BUILD)/11_eco_vt.spef \
 	  $(TOP_CLOCK_ROUTE_GUIDES) $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
-	  flow/top/clock_route.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  flow/top/clock_route.tcl flow/top/clock_guides.tcl flow/top/eco_common.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
 	  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
 	  TOP_CLOCK_ROUTE_GUIDES=$(TOP_CLOCK_ROUTE_GUIDES) TOP_DROUTE_END_ITER=$(TOP_CLOCK_ROUTE_END_ITER) \
 	  STAGE_INPUT=$(TOP_BUILD)/11_eco_vt.odb STAGE_OUTPUT=$(TOP_BUILD)/12_clock_route.odb \
@@ -290,7 +294,7 @@ TOP_LINK_ROUTE_END_ITER ?= 16
 top-eco-links: top-eco-route
 	$(TOP_STAMPED) $(TOP_BUILD)/9_eco_links.odb $(TOP_BUILD)/8_eco_route.odb $(TOP_BUILD)/8_eco_route.spef \
 	  $(TOP_ECO_VIEWS)/monrovia_tile_SS.lib $(TOP_ECO_VIEWS)/monrovia_tile_FF.lib \
-	  flow/top/eco_links.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
+	  flow/top/eco_links.tcl flow/top/eco_common.tcl $(TOP_LATE_TCL) $(TOP_SDC) -- \
 	  $(subst TILE_VIEWS=$(TILE_VIEWS),TILE_VIEWS=$(TOP_ECO_VIEWS),$(subst TOP_THREADS=4,TOP_THREADS=$(TOP_ECO_THREADS),$(TOP_ENV))) \
 	  TOP_LINK_MARGIN=$(TOP_LINK_MARGIN) TOP_LINK_SLEW=$(TOP_LINK_SLEW) TOP_LINK_SEGMENT=$(TOP_LINK_SEGMENT) \
 	  TOP_LINK_BUFFER=$(TOP_LINK_BUFFER) TOP_LINK_REACH=$(TOP_LINK_REACH) TOP_LINK_GRT_ITERATIONS=$(TOP_LINK_GRT_ITERATIONS) TOP_LINK_PIN_SEGMENTS=$(TOP_LINK_PIN_SEGMENTS) TOP_DROUTE_END_ITER=$(TOP_LINK_ROUTE_END_ITER) \
