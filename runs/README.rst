@@ -674,6 +674,24 @@ Figures come from the logs named in each record.
      - n/a
      - 0 after 7 passes
      - 103.896 x 100.440 um, 40,173 cells
+   * - ``top-r24a``
+     - top
+     - from a clean checkout: the trunk nets to tiles 2 and 3 on their own guides, the trunk kept and tile outputs split in the routing ECO; first round (``8_eco_route``) done, second round stopped after 2 of 41 passes
+     - -6.31 at ``8_eco_route``, extracted (flow's timing)
+     - n/a
+     - -1.16 at FF at ``8_eco_route`` (flow's timing)
+     - 1,469 after repair (as ``top-r19``)
+     - 648 after the first round's 7 passes
+     - 110 tile outputs split; flat insertion 616.0 ps, skew 155.1 ps
+   * - ``top-r24``
+     - top
+     - as ``top-r24a`` with the trunk's nine nets at twice the width and spacing, to ``7_eco``; routing ECO started
+     - +5.04 at ``7_eco``, extracted (flow's timing)
+     - n/a
+     - -7.10 at FF at ``7_eco`` (flow's timing)
+     - 1,469 after repair
+     - 32,904 after the detailed route's first pass
+     - 342 cells to SLVT; flat insertion 589.6 ps, skew 146.8 ps at ``7_eco``
 
 Records
 -------
@@ -778,3 +796,5 @@ Records
 - ``power-r11.rst``: run ``power-r11`` (power on ``top-r23``).
 - ``tile-r11.rst``: run ``tile-r11``, the tile rebuilt from a clean checkout again, its sign-off
   and release check.
+- ``top-r24.rst``: runs ``top-r24a`` and ``top-r24``, the clock trunk on its own guides and wider
+  wires, the slew buffers at tile outputs and the routing ECO's resume from its snapshots.

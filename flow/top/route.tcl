@@ -9,6 +9,20 @@ read_guides [file rootname $::env(STAGE_INPUT)].guide
 source flow/top/clock_guides.tcl
 top_clock_guides $::env(TOP_CLOCK_ROUTE_GUIDES) route
 
+# Trunk nets at twice the width and spacing on M4 to M7. At the kit's width the branch of
+# clock_trunk_1_0_out to clock_trunk_2_2 took 39.9 ps by Elmore sum against 26.1 ps to its twin,
+# with 27 fF against 18 fF in crowded rows (run top-r24), and tiles 2 and 3 set the insertion.
+create_ndr -name trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set trunk_nets 0
+foreach inst [$block getInsts] {
+  if {![string match clock_trunk* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+  assign_ndr -ndr trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "route: $trunk_nets trunk nets at twice the width and spacing"
+
 # TOP_DROUTE_END_ITER is the index of the router's last pass (0 for the first alone). The first
 # detailed route of the top (run top-r2, unbounded) ended its first pass with 28,685 violations
 # after 83 minutes at 8 threads and needed about as long for the second; a bounded run writes a

@@ -202,15 +202,15 @@ top-eco-route: top-eco
 	  flow/top/gds.sh $(TOP_BUILD) "$(TOP_VT)" 8_eco_route $(TILE_VIEWS)/monrovia_tile.lef $(TOP_TILE_GDS)
 
 # Second round of the routing ECO (flow/top/eco_route.tcl), on the first round's routed and
-# extracted database: clock gates and the drivers of pins over their slew limit take another
-# flavour, hold is repaired on extracted wires, and the nets that the first round left with a
-# violation are routed again, with TOP_REROUTE_END_ITER passes after the first; then the GDS.
-# TOP_REROUTE_CLOCK_VT names clock cells that take another flavour, to move tiles' clock pins;
-# none does since run top-r24, whose trunk nets to tiles 2 and 3 take their own guides: on its
-# first round no swap of a trunk buffer or tile gate left better setup between tiles than none
-# (flow/top/study/clock_offsets.py, runs/top-r24.rst). The round runs 41 passes, as the single
-# round of run top-r18 did; a pass that stops on a pin without access point is taken up from the
-# last snapshot (flow/top/eco_route.sh).
+# extracted database: the drivers of pins over their slew limit take another flavour, tile
+# outputs over it take a buffer, hold is repaired on extracted wires, and the nets that the
+# first round left with a violation are routed again, with TOP_REROUTE_END_ITER passes after the
+# first; then the GDS.
+# TOP_REROUTE_CLOCK_VT names clock cells that take another flavour, to move tiles' clock pins.
+# None does since run top-r24, whose trunk nets take their own guides and twice the width: the
+# former swaps were chosen while tiles 2 and 3 took their clock some 24 ps late (runs/top-r20.rst).
+# The round runs 41 passes, as the single round of run top-r18 did; a pass that stops on a pin
+# without access point is taken up from the last snapshot (flow/top/eco_route.sh).
 TOP_REROUTE_CLOCK_VT ?=
 TOP_REROUTE_SLEW_VT ?= SL
 TOP_REROUTE_HOLD_MARGIN ?= 5

@@ -10,17 +10,19 @@ slave, counters, clock gates and memory BIST.
 ![the top after its routing ECO: eight tiles in a row, the SRAM pairs and bank buses, the links in the channels and the north band; run top-r21, whose wires top-r23 keeps](runs/top-r21.png)
 
 The block is **not signed off**. The tile was built from a clean checkout with the flow's
-defaults (`tile-r10`); the top's layout is run `top-r23`, whose stages up to the routing ECO's
-first round were built from a clean checkout (`top-r19`), with the second round (`top-r21`) and
-the last two stages (`top-r22`, then `top-r23` for the last) run on them with the flow's defaults
-as they are now.
+defaults (`tile-r11`); the top's layout handed over is still run `top-r23`, whose stages up to the
+routing ECO's first round were built from a clean checkout (`top-r19`), with the second round
+(`top-r21`) and the last two stages (`top-r22`, then `top-r23` for the last) run on them with the
+flow's defaults of commit `63e8c73`. The flow's defaults are now those of run `top-r24`
+(`runs/top-r24.rst`), which has not yet reached its last stage: `make signoff` from this checkout
+builds `top-r24`'s flow, and `top-r23` rebuilds from commit `63e8c73`.
 
 - The tile (103.896 x 100.440 um, 27,570 cells synthesised, 40,173 routed) gives **SIGNOFF
-  PASS** with all 26 items (`tile-r10`): setup +4.8 ps at an output (+11.4 ps inside) and hold
-  +8.1 ps at SS, hold +1.9 ps at FF, worst slew 0.244 ns, static IR 0.432% on VDD and 0.267% on
+  PASS** with all 26 items (`tile-r11`): setup +4.0 ps at an output (+12.2 ps inside) and hold
+  +9.0 ps at SS, hold +2.1 ps at FF, worst slew 0.268 ns, static IR 0.429% on VDD and 0.268% on
   VSS. Its LEF is byte for byte the released one in `views/monrovia_tile`, but its Liberty views
   are not those of `tile-r9`, which were released and which the top is built on, so
-  `make tile-release-check` fails.
+  `make tile-release-check` fails, as it did on `tile-r10`.
 - The top (`top-r23`, `11_eco_vt`) gives SIGNOFF OPEN: 23 groups pass and every failing item
   stands on the pending list (`runs/top-r23.rst`). Hold passes at SS and FF in every mode (+3.2
   ps at FF). Setup misses by 6.4 ps at SS on one return stage-1 link path from tile 4 into tile
@@ -58,21 +60,21 @@ failing test:
 |---|---|---|---|
 | throughput, full load | at least 134 GB/s | 135.74 GB/s | bench `+test=workload` |
 | conflict-free read latency | at most 14 cycles | 13 | bench `+test=latency` |
-| core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +4.8 ps at sign-off, at an output | `tile-r10` |
+| core clock, setup in func at SS | 0.943 ns, slack at least 0 | tile +4.0 ps at sign-off, at an output | `tile-r11` |
 | | | top -6.4 ps at sign-off, on a return stage-1 link; flat -86.8 ps, on return stage-1 links | `top-r23`, `levels-r12` |
 | placed setup, both levels | WNS no worse than -47 ps | tile -12.9 ps; top -19.1 ps (`top-r19`) | `tile-p2`, `top-r19` |
-| tile size | about 25,000 cells | 27,570 synthesised; 40,173 routed, 8,455 of them hold buffers | `tile-r10` |
+| tile size | about 25,000 cells | 27,570 synthesised; 40,173 routed (8,455 of them hold buffers on `tile-r10`) | `tile-r11` |
 | top size of its own | about 15,000 cells | 11,462 synthesised, the 24 macros among them; 25,672 placed, 11,848 of them repeaters | `top-r19` |
-| tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r10` |
+| tile utilisation | 52% | 54% placed; 66% routed, on a tile of 103.896 x 100.440 um | `tile-r11` |
 | SLVT share, both levels | at most 25% | 9.88% of 348,413 cells (`top-r23` and `tile-r10`) | `levels-r12` |
 | top global route | no overflow | 1,469 after repair | `top-r19` |
-| hold at SS and FF, every mode | slack at least 0 | tile +1.9 ps at FF at sign-off; top +3.2 ps at FF at sign-off; flat +8.1 ps at SS and -0.1 ps at FF | `tile-r10`, `top-r23`, `levels-r12` |
+| hold at SS and FF, every mode | slack at least 0 | tile +2.1 ps at FF at sign-off; top +3.2 ps at FF at sign-off; flat +8.1 ps at SS and -0.1 ps at FF | `tile-r11`, `top-r23`, `levels-r12` |
 | clock insertion from the `clk` pin | at most 595 ps, late-derated | 629.1 ps, flat at SS | `levels-r12` |
 | skew across all tiles | at most 100 ps | 149.3 ps at SS, 125.6 ps at FF; 52.0 ps nominal inside a tile (`tile-r3`) | `levels-r12` |
-| static IR drop | 0.6% tile, 1.8% top | tile 0.432% on VDD and 0.267% on VSS; top 1.55% on VDD and 1.39% on VSS at sign-off | `tile-r10`, `top-r23` |
+| static IR drop | 0.6% tile, 1.8% top | tile 0.429% on VDD and 0.268% on VSS; top 1.55% on VDD and 1.39% on VSS at sign-off | `tile-r11`, `top-r23` |
 | idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.1% of 177.5 mW (`top-r23` and `tile-r10`) | `power-r11` |
-| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top 179 router violations (199 markers and 26 shorts in sign-off's `routing`), 1 short in `lvs`, `drc` fails on 11 M6 bends and finds no V4 spacing violation | `tile-r10`, `top-r23` |
-| scan shift, every chain | all chains shift | tile 4 chains: 13 of 13 pass (`make scan-shift-tile`, `tile-r10`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass (`make scan-shift-top`) | `tile-r10`, `top-r23` |
+| DRC, LVS, antennas | clean | tile clean (the kit has no antenna rules); top 179 router violations (199 markers and 26 shorts in sign-off's `routing`), 1 short in `lvs`, `drc` fails on 11 M6 bends and finds no V4 spacing violation | `tile-r11`, `top-r23` |
+| scan shift, every chain | all chains shift | tile 4 chains: 13 of 13 pass (`make scan-shift-tile`, `tile-r11`); top's 3 chains and the 32 tile chains through it: 83 of 83 pass (`make scan-shift-top`, on `top-r23` with `tile-r10`) | `tile-r11`, `top-r23` |
 
 ## Design review findings
 
@@ -104,17 +106,18 @@ Each finding of the design review and what now covers it:
   from tile 4 into tile 0: the last ECO swaps the cells of paths within 25 ps of missing in the
   flow's own timing, which reads +11.3 ps or more on every path after it, where sign-off, with its
   5% derates, reads -6.4 ps on this one. Where the two timings part on it was not read.
-- Three figures of `top-r23` are worse than those of `top-r18`, the layout before `top-r19`:
-  flat insertion (629.1 against 611.3 ps), router violations (179 against 157) and slew pins at
-  SS (119 against 107). Insertion is set by the clock pins of tiles 2 and 3, some 24 ps after
-  those of tiles 0 and 1 at SS: two trunk nets, `clock_trunk_1_0_out` towards `clock_trunk_2_2`
-  and `clock_trunk_2_2_out` to the gates of tiles 2 and 3, drop from M6 to M4 and back about
-  ten times each where their rows are crowded (61 vias against 27 on the twin net of tiles 0 and
-  1; `runs/top-r23.rst`). `make top-clock-route` routes those two nets again along guides of
-  their own (`flow/top/clock_route.guides`); it is written and was seen to set the guides and to
-  stop on bad guide files, but has not run through its detailed route, so no figure of it
-  exists. The violations are set by the second round's end before DRT-1231, the slew pins by
-  tile outputs driving long links.
+- Four figures of `top-r23` are worse than those of `top-r18`, the layout before `top-r19`:
+  flat insertion (629.1 against 611.3 ps), router violations (179 against 157), slew pins at SS
+  (119 against 107) and M6 bends in `drc` (11 against 6). Run `top-r24` changes the flow for each
+  (`runs/top-r24.rst`) and has not yet reached its last stage, so none of its figures is signed
+  off. Insertion was set by tiles 2 and 3, whose trunk nets dropped from M6 to M4 and back about
+  ten times each: the detailed route now gives `clock_trunk_2_2_out` and `clock_trunk_1_0_out`
+  the guides of `flow/top/clock_route.guides`, the trunk's nine nets run at twice the width and
+  spacing on M4 to M7, and the routing ECO keeps the trunk's wires. With the guides alone
+  (`top-r24a`) flat insertion after the routing ECO's first round read 616.0 ps and skew 155.1
+  ps: the branch of `clock_trunk_1_0_out` to tiles 2 and 3 still took 40 ps by Elmore sum against
+  26 ps to tiles 0 and 1, in crowded rows. With the wider wires as well (`top-r24`), flat timing
+  on `7_eco`, before the routing ECO, reads insertion 589.6 ps and skew 146.8 ps at SS.
 - The `lvs` item counts as taps only the tap cells that the top places itself
   (`TAPCELL_ASAP7_75t_R`), so it reports every row inside the eight tiles, which the tiles'
   own `TAPCELL_ASAP7_75t_L` tie, as untied (1,472 n-wells on `top-r23`). This stands in
@@ -122,21 +125,25 @@ Each finding of the design review and what now covers it:
   merged GDS must touch a tap cell's n-well (0 of 4,353 untied on `top-r23`), and
   `make wells-top-bad` shows it failing once the tiles' taps are cleared (1,496 untied).
 - The top's detailed route ends after its first pass and the routing ECO (`make top-eco-route`,
-  `8_eco_route`) routes again every net that it left a violation on, over 7
-  passes (`TOP_DROUTE_END_ITER=0`, `TOP_ECO_ROUTE_END_ITER=6`, 14 threads). What the router
-  leaves sits where the top's wires reach the tiles' east and west edge pins, and no pass has
-  cleared it. The second round (`make top-eco-reroute`) routes again the nets that the first left
-  a violation on, over 23 more passes (`TOP_REROUTE_END_ITER=22`), and leaves 179 (`top-r21`).
-  It ends there because its 24th pass stopped on a tile pin without access point (DRT-1231) on
-  `top-r20`. The script answers that error by routing again the nets of the cells within 2 um of
-  the pin's cell, and no cell stands within 2 um of a tile, so for a tile pin it changes nothing
-  and starts the whole detailed route again. The top's last two stages (`make top-eco-vt-final`,
+  `8_eco_route`) routes again every net that it left a violation on, over 7 passes
+  (`TOP_DROUTE_END_ITER=0`, `TOP_ECO_ROUTE_END_ITER=6`, 14 threads). Its second round
+  (`make top-eco-reroute`) routes again the nets that the first left a violation on, over 41
+  passes (`TOP_REROUTE_END_ITER=40`), 48 in all against 41 in `top-r18`'s single round. What the
+  router leaves sits where the top's wires reach the tiles' east and west edge pins. On `top-r20`
+  the second round's 24th pass stopped on a tile pin without access point (DRT-1231), and the
+  round's answer, routing again the nets of the cells within 2 um of the pin's cell, found no cell
+  near a tile and started the whole detailed route again; `top-r21` and `top-r23` therefore ended
+  the round after 23 passes. Each round now writes a snapshot after every pass, and on DRT-1231
+  `flow/top/eco_route.sh` goes on from the last snapshot in a new session with the pin's net
+  unrouted (`flow/top/eco_resume.tcl`). That path was tried with a stand-in for the router; no
+  round has met the error since. The top's last two stages (`make top-eco-vt-final`,
   `10_clock_vt` and `11_eco_vt`) change cell flavours only, no wire.
-- 106 of the 112 pins over the slew limit in the flow's timing of `top-r23` are link repeater
+- 106 of the 112 pins over the slew limit in the flow's timing of `top-r23` were link repeater
   inputs driven straight from a tile output, 140 to 190 um away, which no flavour swap at the
-  top reaches (`flow/top/study/slew_drivers.tcl`); the other 6 are driven by SLVT link
-  repeaters. Sign-off counts 119 pins at SS. A buffer at each tile output would sit at the
-  tiles' edges, where the router's violations are.
+  top reaches. Both rounds of the routing ECO now put a `BUFx8_ASAP7_75t_R` halfway along the
+  link's planned route of each such pin (`TOP_ECO_SLEW_BUFFER`): on `top-r24a` the flow's
+  timing counted 129 pins over the limit at SS before the first round and 30 after it. Sign-off
+  has not counted them yet.
 - The routing ECO's slew and setup repair (`TOP_ECO_REPAIR=1`) time every net that they change
   without wire, since its SPEF is gone and placement estimates beside the SPEF stopped the first
   `insert_buffer` (EST-0104). On `top-r10` that repair put 348 buffers on the links and setup read
@@ -239,13 +246,13 @@ its synthesised netlist), and the four-state test with its two bad inputs.
 (`make tile-release-check`), its sign-off and scan shift, then the top on those released views to
 its last stage `11_eco_vt`, its sign-off, and the project's own checks (four-state test, scan
 shift, n-well ties, flat timing, SLVT share and power). The flow's defaults are the settings of
-run `top-r23`: the top's detailed route ends after its first pass, the routing ECO's first round
-runs 7 passes and its second 23, all on 14 threads, and then `clock_trunk_2_6` takes LVT and the
-cells within 25 ps of missing setup take SLVT. On this machine (15 cores) the tile took about
-three hours beside the top (`tile-r10`), the top about three hours to `7_eco`, 2 hours 49 minutes
-for the routing ECO's first round (`top-r19`), 3 hours 58 minutes for its second (`top-r21`) and
-11 minutes for the last two stages (`top-r22`), 11 minutes for the last alone and the top's
-sign-off 2 hours 58 minutes (`top-r23`).
+run `top-r24`: the top's detailed route, with the trunk on its own guides and wider wires, ends
+after its first pass, the routing ECO's first round runs 7 passes and its second 41, all on 14
+threads, no clock cell changes flavour, and the cells within 25 ps of missing setup take SLVT at
+the end. On this machine (15 cores) the tile took about 70 minutes to its views and its sign-off
+23 minutes (`tile-r11`), and the top took about 45 minutes to its global route, 27 minutes for the
+detailed route's first pass and 72 minutes for the routing ECO's first round (`top-r24a`); the
+second round has not run to its end. On `top-r23` the top's sign-off took 2 hours 58 minutes.
 
 Other targets: `make model` (Murphi, outside CI), `make tile-place`, `make tile-abstract` (views
 of the placed tile), `make tile-finish tile-views` (the routed tile and its views), `make tile-eco`
@@ -257,8 +264,9 @@ released views, their comparison with a rebuilt tile, and that comparison failin
 ECO by threshold voltage, `7_eco`), `make top-eco-route` (the routing ECO, `8_eco_route`),
 `make top-eco-reroute` (its second round, `9_eco_reroute`), `make top-clock-vt top-eco-vt-final`
 (the clock cells' and the setup paths' flavours, `10_clock_vt` and `11_eco_vt`, the top's last stage),
-`make top-clock-route` (two trunk nets routed again along guides of their own, `12_clock_route`,
-not in the flow and not yet run through), `make top-eco-links` (not in the flow), `make top-picture-route` (the layout picture),
+`make top-clock-route` (two trunk nets routed again along guides of their own on the last
+stage, `12_clock_route`; not in the flow, since the route stage gives them those guides, and
+never run through), `make top-eco-links` (not in the flow), `make top-picture-route` (the layout picture),
 `make scan-shift-tile scan-shift-top`, `make levels-flat-ss levels-flat-ff levels-slvt` (flat
 timing and the SLVT share of both levels), `make power-workloads` (power of the three workloads)
 and `make wells-top wells-top-bad` (the top's n-well ties). The top's clock tree is the
