@@ -154,6 +154,12 @@ Insertion meets the specification's 595 ps here for the first time (611.3 on ``l
 routing ECO, which reroutes some 10,000 nets and repairs hold, and before the last stages; the
 flow's hold at FF reads -7.10 ps at ``7_eco`` and is repaired in the routing ECO.
 
+``clock_pins.tcl`` and ``clock_offsets.py`` on ``top-r24``'s ``7_eco``: the worst setup between
+tiles in the flow's timing is +5.0 ps with no swap; ``clock_trunk_2_6`` in LVT (tiles 6 and 7
+later) takes the spread of the tile pins from 30.3 to 22.4 ps and that setup to +0.4 ps. The
+routing ECO's first round on ``top-r24`` (111 tile outputs split, 10,608 nets routed again) left
+46,000 violations after its first pass.
+
 Not done
 --------
 

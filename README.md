@@ -234,8 +234,8 @@ The test command, which CI runs:
 
     make ci
 
-It passed (`ci: 10 passed, 0 failed`) in 10 minutes on a fresh clone of commit `183e8ee`
-with an empty HOME. It runs the sign-off command's lock, design,
+It passed (`ci: 10 passed, 0 failed`) in 17 minutes on a fresh clone of commit `277f2f2`
+with an empty HOME, beside the top's routing ECO. It runs the sign-off command's lock, design,
 bench and mutation checks on both levels, its line and branch coverage of the RTL and its faults
 check of the top, the tile's flow through global placement with
 its constraint, supply and floorplan checks, the early sign-off checks of both levels (the top on
